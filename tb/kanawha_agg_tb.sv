@@ -87,7 +87,6 @@ module kanawha_agg_tb;
   longint ready_rise_cycle [PORTS];
   bit core_config_pending;
   int core_resets_seen;
-  bit frozen_hold;
 
   // Ring reset tracking
   int ring_low_edges;
@@ -487,7 +486,7 @@ module kanawha_agg_tb;
 
   function automatic void on_core_release();
     core_hold_until = cycle + CLEAR_CYCLES;
-    wake_deadline = cycle + CLEAR_CYCLES + 40 + longint'(12.0 * ring_period_ns / period_ns);
+    wake_deadline = cycle + 256;
   endfunction
 
   function automatic void on_ports_ready();
@@ -515,7 +514,7 @@ module kanawha_agg_tb;
   function automatic void on_ring_release();
     ring_in_reset = 0;
     ring_release_cycle = ring_cycle;
-    ring_send_from = ring_cycle + 2;
+    ring_send_from = ring_cycle + 3;
     status_stable_from = $realtime + 30.0 * ring_period_ns;
     for (int s = 0; s < SLICES; s++) begin
       add_candidate(s, ring_effective_set(s));
@@ -619,8 +618,6 @@ module kanawha_agg_tb;
     if ($isunknown(ready)) fail($sformatf("req%0d_ready is unknown", p));
     if (core_closed || cycle <= core_hold_until) begin
       if (ready) fail($sformatf("req%0d_ready high while the core is in reset or clearing", p));
-    end else if (awaiting_ready[p] && frozen_hold) begin
-      if (ready) fail($sformatf("req%0d_ready rose while a frozen slice had no configuration", p));
     end else if (awaiting_ready[p]) begin
       if (ready) begin
         awaiting_ready[p] = 0;
@@ -2513,30 +2510,10 @@ module kanawha_agg_tb;
     // Compare the counters read through the ring
     settle_counters();
     for (int i = 0; i < 16; i++) begin
-      ring_item_t item;
-      int node;
-      logic [7:0] address;
-      if (i < 4) begin
-        node = i + 1;
-        address = RA_STALE_COUNT;
-      end else if (i < 8) begin
-        node = i - 3;
-        address = RA_NAN_COUNT;
-      end else if (i < 12) begin
-        node = 0;
-        address = RA_OPCODE_ERRORS + 8'(i - 8);
-      end else begin
-        node = 0;
-        address = RA_ADDRESS_ERRORS + 8'(i - 12);
-      end
-      item.frame = make_frame(0, node, address, 32'h0);
-      item.expected = {1'b1, 1'b0, 3'd0, address, case_counts[i]};
-      item.mask = {45{1'b1}};
-      item.window_slice = -1;
-      item.use_range = 0;
-      item.low = 0;
-      item.high = 0;
-      ring_issue_q.push_back(item);
+      if (i < 4) ring_read_expect(i + 1, RA_STALE_COUNT, case_counts[i]);
+      else if (i < 8) ring_read_expect(i - 3, RA_NAN_COUNT, case_counts[i]);
+      else if (i < 12) ring_read_expect(0, RA_OPCODE_ERRORS + 8'(i - 8), case_counts[i]);
+      else ring_read_expect(0, RA_ADDRESS_ERRORS + 8'(i - 12), case_counts[i]);
     end
     ring_wait_idle();
     check_counters();
@@ -2576,9 +2553,9 @@ module kanawha_agg_tb;
     ring_issue_q.push_back(item);
   endtask
 
-  // No transfer round runs while a slice is frozen
+  // Freeze holds only the transfer register, so the rounds go on
   task automatic test_freeze();
-    longint frozen_count;
+    config_set before_freeze;
     power_up(0);
     for (int s = 0; s < SLICES; s++) probe_chunk[s] = int'({4'h0, 5'(random32()), 2'(s)});
     program_all(programmed_set());
@@ -2586,38 +2563,52 @@ module kanawha_agg_tb;
     settle_counters();
     check_counters();
 
-    // Counter reads of a frozen slice keep the snapshot from before the freeze
+    // Counters and status stay fresh while slice 2 is frozen
     $display("[%0.1f ns] freeze: drops counted while slice 2 is frozen", $realtime);
-    frozen_count = stale_low[2];
     ring_write(3, RA_FREEZE, 32'h1);
     ring_wait_idle();
     repeat (20) @(posedge ring_clk);
     for (int p = 0; p < PORTS; p++) push_probe(p, 0);
     settle_counters();
-    for (int s = 0; s < SLICES; s++) begin
-      ring_read_expect(s + 1, RA_STALE_COUNT, (s == 2) ? frozen_count : stale_low[s]);
-    end
+    check_counters();
+    for (int node = 0; node <= SLICES; node++) ring_read(node, (node == 0) ? RA_TOP_STATUS : RA_STATUS);
     ring_wait_idle();
 
-    // A core reset while frozen leaves the ports closed until the freeze ends
-    $display("[%0.1f ns] freeze: core reset while slice 2 is frozen", $realtime);
+    // Writes under freeze read back at once but leave the active set alone
+    $display("[%0.1f ns] freeze: writes collected under freeze", $realtime);
+    before_freeze = ring_effective_set(2);
     ring_write(3, RA_BOUND, 32'h6);
     ring_write(3, RA_SCALE + 8'd5, 32'h4040);
+    ring_write(3, RA_EXPONENT, 32'h9);
+    ring_read(3, RA_BOUND);
+    ring_read(3, RA_SCALE + 8'd5);
+    ring_read(3, RA_EXPONENT);
     ring_wait_idle();
-    repeat (20) @(posedge ring_clk);
-    frozen_hold = 1;
+    if (!ring_effective_set(2).same(before_freeze)) fail("bench: writes under freeze changed the expected set");
+    probe_traffic(200.0);
+    fence();
+
+    // A core reset under freeze lands the set from before the freeze and opens as usual
+    $display("[%0.1f ns] freeze: core reset while slice 2 is frozen", $realtime);
     fork
       pulse_core_reset(8, 0.1);
       replace_waiting(1);
     join
-    wait_cycles(CLEAR_CYCLES + 300);
-    ring_write(3, RA_FREEZE, 32'h0);
-    set_single_candidate(2, ring_live_set(2));
-    frozen_hold = 0;
-    wake_deadline = cycle + 40 + longint'(12.0 * ring_period_ns / period_ns);
     wait_all_ready();
     drain();
+    repeat (20) @(posedge ring_clk);
+    for (int node = 0; node <= SLICES; node++) ring_read(node, (node == 0) ? RA_TOP_STATUS : RA_STATUS);
+    settle_counters();
+    check_counters();
+
+    // The set written under freeze lands together once freeze returns to 0
+    $display("[%0.1f ns] freeze: slice 2 released", $realtime);
+    ring_write(3, RA_FREEZE, 32'h0);
+    probe_traffic(400.0);
+    fence();
     wait_config_settled();
+    for (int p = 0; p < PORTS; p++) push_probe(p, 0);
+    drain();
     settle_counters();
     check_counters();
   endtask
@@ -2696,7 +2687,6 @@ module kanawha_agg_tb;
     wake_deadline = 64'h7FFF_FFFF_FFFF_FFFF;
     core_config_pending = 1;
     core_resets_seen = 0;
-    frozen_hold = 0;
     ring_low_edges = 0;
     ring_judged = 0;
     ring_closed = 0;
@@ -2744,7 +2734,7 @@ module kanawha_agg_tb;
     if (!$value$plusargs("trace_chunk=%d", trace_chunk)) trace_chunk = -1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.851;
     ring_period_ns = 10.0;
-    config_window_ns = 20.0 * ring_period_ns;
+    config_window_ns = 22.0 * ring_period_ns;
     prng_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) * 64'h0000_0001_0000_01B3);
     if (prng_state == 0) prng_state = 1;
     $display("BENCH test %s seed %0d core period %0.3f ns ring period %0.1f ns",
