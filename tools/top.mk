@@ -35,6 +35,9 @@ TOP_FLOW = $(MAKE) -C $(PROJECT_ROOT) -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASR* DHL* DLL*'
 TOP_KEEP_SYNTH = -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
+# laypnr's tree builder spends skew on timing unless its own -max_skew bounds it
+export TOP_CTS_OPTIONS = -max_skew 30
+
 .PHONY: kanawha_agg-netlist kanawha_agg-synth kanawha_agg-def kanawha_agg-image
 kanawha_agg-netlist: $(TOP_NETLIST)
 
