@@ -865,7 +865,7 @@ Top outline
             |        |  u_slice2  (MX)  | ch |  u_slice3  (MX)  |        |
             |        |   pins face N    |    |   pins face N    |        |
    y=0      +--------+------------------+----+------------------+--------+
-           x=0     60.48           258.55  270.14           468.22   528.62
+           x=0     44.93           243.00  254.59           452.66   528.62
             south pins under the west strip: clocks, resets, ring, scan
 
 .. list-table::
@@ -877,13 +877,13 @@ Top outline
      - Measured
    * - west and east strips
      - 60 um each
-     - 60.48 um and 60.41 um
+     - 44.93 um and 75.96 um
    * - plain channel between the slices of a row
      - 12 um
      - 11.59 um
    * - width
      - 60 + 198 + 12 + 198 + 60 = 528 um, rounded to 530 um
-     - 60.48 + 198.072 + 11.59 + 198.072 + 60.41 = 528.624 um
+     - 44.928 + 198.072 + 11.592 + 198.072 + 75.96 = 528.624 um
    * - central band height
      - 130 um
      - 139.6 um
@@ -895,11 +895,11 @@ Top outline
      - 528.624 / 442.16 = 1.20
    * - slices
      - x 61 to 259 and 271 to 469 um
-     - x 60.48 to 258.55 and 270.14 to 468.22 um
+     - x 44.93 to 243.00 and 254.59 to 452.66 um
    * - keep-out (50 x 40 um)
      - x 160 to 210 um, y 200 to 240 um
      - (194.3, 201.0) to (244.3, 241.0) um, its east edge 20 um west of
-       the band's centre
+       the die's centre and 4.5 um west of the band's
    * - top cells of its own
      - about 71,000, of which 42,000 are response buffer flops
      - 92,495 at synthesis, of which 39,360 are response buffer flops
@@ -911,9 +911,14 @@ west end of the band. The response crossbar sits in the east half of the
 band, and the response buffers and port registers in the east strip, with
 the response pins spread along the whole east edge. The 4 x 15 x 656 =
 39,360 buffer flops (14 entries and the output register a port) take about
-14,000 um2 with their read multiplexers, more than the east strip holds at
-the placement density, so part of them spreads into the east half of the
-band. The top's 92,495 cells at synthesis exceed the specification's limit
+4,700 um2 a port with their read multiplexers. A port's output register
+must sit near its pins, since its output leaves only 486 ps for the wire,
+and the read multiplexer spans all fourteen entries, so each port's whole
+buffer is guided into the quarter of the east strip beside its pins. At
+60 um the strip would hold that only at 75% density, so the east strip is
+widened to 75.96 um (8,300 um2 a port) and the west strip narrowed to
+44.93 um. The west strip still holds the two SRAM columns with 16 um of
+rows between them for the ingress queues, whose cells take 1,450 um2. The top's 92,495 cells at synthesis exceed the specification's limit
 of 70,000 cells for the top's own cells, and that limit is not met yet. The
 clock, reset, ring and scan pins lie on the south edge under the west
 strip, where each gets a buffer at its pin and runs north through the
@@ -921,7 +926,7 @@ strip's rows.
 
 The slice origins sit on 0.576 um, the common pitch of the tracks on M1 to
 M7, so that both rows of slice pins stand on the top's tracks. The west
-strip is 105 such steps, and the channel between the slices of a row is the
+strip is 78 such steps, and the channel between the slices of a row is the
 widest step under the 12 um that the requirements allow, 11.59 um. The
 channel has no rows, so it carries no signal, only the top's power straps.
 The 1.08 um core margins (four rows) keep the rails inside the die, and the

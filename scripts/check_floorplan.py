@@ -1781,8 +1781,8 @@ def check_slices(design, slices, library, west_strip, report):
     east_strip = die.x1 - east_edge
     if abs(west_edge - die.x0 - west_strip) > SLACK:
         faults.append('west strip %.3f um, not the %.3f um of macros.tcl' % (west_edge - die.x0, west_strip))
-    if abs(east_strip - west_strip) > 2.0:
-        faults.append('east strip %.3f um against a west strip of %.3f um' % (east_strip, west_strip))
+    if east_strip < west_strip - SLACK:
+        faults.append('east strip %.3f um, narrower than the west strip of %.3f um' % (east_strip, west_strip))
     report.check(not faults, 'slices',
                  'u_slice0/1 %s and %s north, u_slice2/3 %s and %s south, LEF pins on the %s edge, strips %.3f and %.3f um, band %.3f um%s' % (
                      slices['u_slice0'].orient, slices['u_slice1'].orient, slices['u_slice2'].orient,

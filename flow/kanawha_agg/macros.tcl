@@ -11,7 +11,7 @@ set core_ly [expr {[$core yMin] / double($dbu)}]
 set core_uy [expr {[$core yMax] / double($dbu)}]
 
 # Floorplan figures, derived in config.mk
-set west_strip 60.48
+set west_strip 44.928
 set channel_limit 12.0
 set track_step 0.576
 
@@ -41,7 +41,7 @@ set band [expr {$north_y - $south_y - $slice_height}]
 puts [format "macros: slice %.3f x %.3f um, channel %.3f um, east strip %.3f um, band %.3f um" \
   $slice_width $slice_height $channel $east_strip $band]
 if {$channel > $channel_limit || $channel < 0} { error "macros: channel of $channel um" }
-if {abs($east_strip - $west_strip) > 2.0} { error "macros: the die does not fit the slice width (east strip $east_strip um)" }
+if {$east_strip < $west_strip} { error "macros: the east strip ($east_strip um) is narrower than the west strip" }
 if {$band < 120.0} { error "macros: central band of $band um" }
 
 # Place the slices, R0 above and MX below, so that every pin faces the band
@@ -139,7 +139,7 @@ foreach box $channel_boxes {
 }
 
 # Keep the monitor's 50 x 40 um free of cells and of all wiring on M1 to M4. It stands
-# in the west half of the band, 20 um west of its centre, between the request crossbar
+# in the west half of the band, 20 um west of the die's centre, between the request crossbar
 # at the band's west end and the response crossbar in its east half.
 set band_x [expr {$die_ux / 2.0}]
 set band_y [expr {($south_y + $slice_height + $north_y) / 2.0}]
@@ -182,6 +182,76 @@ dict for {index place} $places {
     set box [list $x $edge [expr {$x + $slice_width}] [expr {$edge + $transit_depth}]]
   }
   guide_registers $block transit_$index $box "u_request_crossbar.g_slice\[$index\].transit_"
+}
+
+# Return the logic cells in the cones of a set of pins, back to the registers, ports
+# and macros that feed them, or forward to those that they feed
+proc logic_cone {iterms direction} {
+  set cone {}
+  set visited {}
+  set pending $iterms
+  while {[llength $pending]} {
+    set pending [lassign $pending iterm]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [dict exists $visited [$net getId]]} continue
+    dict set visited [$net getId] 1
+    foreach next [$net getITerms] {
+      if {$direction eq "back" ? ![$next isOutputSignal] : ![$next isInputSignal]} continue
+      set inst [$next getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master findMTerm CLK] ne "NULL" || [dict exists $cone [$inst getName]]} continue
+      dict set cone [$inst getName] $inst
+      foreach pin [$inst getITerms] {
+        if {$direction eq "back" ? [$pin isInputSignal] : [$pin isOutputSignal]} { lappend pending $pin }
+      }
+    }
+  }
+  dict values $cone
+}
+
+# Keep each port's response buffer in the east strip beside its pins: the entries, the
+# output register, their clock gates, the read multiplexer between them, the logic of
+# the counts and selects, and the output logic up to the pins. The port's output
+# register must sit within about 150 um of its pins, and the read multiplexer spans all
+# fourteen entries, so the whole buffer goes there. The regions only guide
+# global placement; post_global_place.tcl removes them, so that the tree and repair can
+# put cells anywhere.
+set strip_x [expr {$east_x + $slice_width + 2.16}]
+set quarter [expr {($core_uy - $core_ly) / 4.0}]
+set core_ux [expr {[$core xMax] / double($dbu)}]
+foreach port {0 1 2 3} {
+  set top_y [expr {$core_uy - $port * $quarter}]
+  set box [list $strip_x [expr {$top_y - $quarter}] $core_ux $top_y]
+  set region [odb::dbRegion_create $block response_$port]
+  odb::dbBox_create $region {*}[to_dbu $box]
+  $region setRegionType INCLUSIVE
+  set inputs {}
+  set outputs {}
+  set members 0
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string first "g_response\[$port\].u_buffer." $name] != 0} continue
+    $region addInst $inst
+    incr members
+
+    # Take in the logic of every input but the entries' data, which comes from the
+    # response crossbar in the band, and the logic from the outputs to the pins
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {$pin in {CLK SI SE} || ($pin eq "D" && [string match *stored_word* $name])} continue
+      if {[$iterm isInputSignal]} { lappend inputs $iterm }
+      if {[$iterm isOutputSignal] && [string match *u_buffer.response_* $name]} { lappend outputs $iterm }
+    }
+  }
+  set cone [concat [logic_cone $inputs back] [logic_cone $outputs forward]]
+  foreach inst $cone {
+    if {[$inst getRegion] eq "NULL"} {
+      $region addInst $inst
+      incr members
+    }
+  }
+  puts [format "macros: response buffer %d, %d cells (%d of its logic) in x %.1f to %.1f, y %.1f to %.1f" \
+    $port $members [llength $cone] {*}[lmap index {0 2 1 3} {lindex $box $index}]]
 }
 
 # Fix every macro where it stands

@@ -56,7 +56,7 @@ spread_pins $responses east [expr {$core_uy - 0.5}] [expr {$core_ly + 0.5}] {M4 
 
 # Place clocks, resets, ring and scan on the south edge under the west strip, with the
 # clocks at its east end, nearest to the central band
-set west_strip 60.48
+set west_strip 44.928
 set south {}
 foreach prefix {scan_in scan_out ring_in_data ring_out_data} {
   set bits {}
