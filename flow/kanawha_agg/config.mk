@@ -29,12 +29,15 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(platform_dir)/lib/NLDM/fakeregfil
 
 # Floorplan
 #
-# The west strip is 60.48 um wide (105 steps of 0.576 um, the common pitch of the tracks
-# on M1 to M7, so that both slice columns stand on track). Two 198.07 um slices with a
-# plain channel of 11.59 um between them (the widest step of that pitch under 12 um) and
-# an east strip of 60.41 um make 528.62 um. The central band carries about 2,600
-# horizontal signals on M2, M4 and M6, which have 62 tracks a micron together; with 30%
-# of them left to long wires beside the cells' own wiring and the grid, that takes
+# The west strip is 44.928 um wide (78 steps of 0.576 um, the common pitch of the tracks
+# on M1 to M7, so that both slice columns stand on track). It holds the two SRAM columns
+# and 16 um of rows between them for the ingress queues (1,450 um2 of cells). Two
+# 198.07 um slices with a plain channel of 11.59 um between them (the widest step of
+# that pitch under 12 um) and an east strip of 75.96 um make 528.62 um. The east strip
+# holds the four response buffers, 4,700 um2 a port with their read multiplexers, each in
+# the quarter of the strip beside its pins (8,300 um2). The central band carries about
+# 2,600 horizontal signals on M2, M4 and M6, which have 62 tracks a micron together; with
+# 30% of them left to long wires beside the cells' own wiring and the grid, that takes
 # 139 um, so two 150.12 um slices and a band of 139.6 um fill a core of 439.8 um. A margin
 # of four rows (1.08 um) at each edge keeps the rails inside the die: 528.62 x 442.16 um,
 # 1.20:1.
@@ -54,9 +57,36 @@ export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(flow_dir)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(flow_dir)/place_repair.tcl
 
+# Clock tree
+#
+# The core clock runs from its pin on a fixed trunk to a root at the middle of the band,
+# midway between the four slice clock pins (clock_trunk.tcl), and the tree is built from
+# there; the ring clock gets a tree of its own from its pin. Naming the root's net as the
+# one to build on would leave the nets behind the clock gates unbuilt (a 656-flop gate
+# then had a 10 ns edge), so the builder starts from the pins and keeps the trunk. Its
+# skew bound comes from tools/top.mk.
+export PRE_CTS_TCL = $(flow_dir)/pre_cts.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+  $(TOP_CTS_OPTIONS)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(flow_dir)/post_cts.tcl
+export TOP_SDC_FILE = $(SDC_FILE)
+
+# Margins
+#
+# Hold is repaired for the 10 ps of uncertainty of the later revision and the 6 ps by which
+# flat timing reads worse than the top alone, against the 5 ps of the SDC.
+export HOLD_SLACK_MARGIN = 11
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(flow_dir)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(flow_dir)/post_global_route.tcl
+
 # Routing: signals up to M7, M8 and M9 for the supply mesh
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(flow_dir)/final_report.tcl
+export POST_FINAL_REPORT_TCL = $(flow_dir)/post_final_report.tcl
