@@ -40,6 +40,16 @@ slice abstract, are estimates too.
      - not run
      - 30,566 (run 1, cells without macros)
      - e1b2c15
+   * - :doc:`top-a0-east-strip`
+     - kanawha_agg
+     - detailed placement
+     - -30.2
+     - -74.6
+     - not repaired (ideal clocks)
+     - not run
+     - not run
+     - 32,780 (cells without macros)
+     - ead3e96
    * - :doc:`slice-a0-first-pass`
      - agg_slice
      - sign-off (routed, GDS)
