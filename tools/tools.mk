@@ -56,14 +56,31 @@ agg_slice-image: agg_slice-def
 	  PICTURE_PNG=$(SLICE_WORK)/agg_slice_placed.png PICTURE_RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen \
 	  $(VIEWER_EXE) -exit -no_init flow/common/picture.tcl
 
-# Timing views and abstract of the routed slice for the top, from the functional SDC
-# without the inputs' driving cell, each corner in a session of its own
+# Timing views and abstract of the routed slice for the top, from the views' SDC (the
+# functional one without the inputs' driving cell), each corner in a session of its own
 SLICE_VIEWS = $(SLICE_WORK)/views
 .PHONY: agg_slice-views
 agg_slice-views:
 	mkdir -p $(SLICE_VIEWS)
 	for corner in slow typical fast; do \
 	  (cd $(PROJECT_ROOT) && PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEW_CORNER=$$corner \
-	    VIEW_RESULTS=$(SLICE_RESULTS) VIEW_DIR=$(SLICE_VIEWS) SLICE_SDC_FILE=constraints/agg_slice/func.sdc \
+	    VIEW_RESULTS=$(SLICE_RESULTS) VIEW_DIR=$(SLICE_VIEWS) SLICE_SDC_FILE=constraints/agg_slice/views.sdc \
 	    $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) flow/agg_slice/views.tcl) || exit 1; \
 	done
+
+# First hand-off views of the routed slice, collected from the last agg_slice-finish and
+# agg_slice-views: abstract, Liberty by corner, netlist, parasitics, constraints, GDS and
+# the pin order along the edges
+SLICE_HANDOFF = $(PROJECT_ROOT)/build/handoff/agg_slice
+HANDOFF_PYTHON ?= python3
+.PHONY: agg_slice-handoff
+agg_slice-handoff:
+	mkdir -p $(SLICE_HANDOFF)
+	cp $(SLICE_VIEWS)/agg_slice.lef $(SLICE_VIEWS)/agg_slice_slow.lib $(SLICE_VIEWS)/agg_slice_typical.lib \
+	  $(SLICE_VIEWS)/agg_slice_fast.lib $(SLICE_HANDOFF)/
+	cp $(SLICE_RESULTS)/6_final.v $(SLICE_HANDOFF)/agg_slice.v
+	cp $(SLICE_RESULTS)/6_final.spef $(SLICE_HANDOFF)/agg_slice.spef
+	cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_HANDOFF)/agg_slice.sdc
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_HANDOFF)/agg_slice.gds
+	cd $(PROJECT_ROOT) && $(HANDOFF_PYTHON) scripts/pin_order.py $(SLICE_RESULTS)/6_final.def -o $(SLICE_HANDOFF)/agg_slice.pins
+	cd $(SLICE_HANDOFF) && sha256sum agg_slice* > SHA256SUMS
