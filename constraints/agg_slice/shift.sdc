@@ -10,5 +10,6 @@ source $constraints_dir/clocks.sdc
 # Hold scan enable high, so that every flop takes its scan input and every clock gate is open
 set_case_analysis 1 [get_ports scan_en]
 
+source $constraints_dir/drivers.sdc
 source $constraints_dir/ports.sdc
 source $constraints_dir/crossings.sdc

@@ -38,7 +38,7 @@ if {![info exists ::sram_clock_around]} {
   }
 }
 foreach corner {slow fast} {
-  set values [dict values [sram_offsets $gates $::sram_clock_around $corner]]
+  set values [dict values [report_sram_offsets $gates $::sram_clock_around $corner]]
   puts [format "report: SRAM clock pins %.1f to %.1f ps ahead of their flops at the %s corner, %d pins" \
     [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $corner [llength $values]]
 }

@@ -63,8 +63,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/agg_slice/place_repair.tcl
 # Margins
 #
 # Hold is repaired for the 10 ps of uncertainty of the later revision and the 6 ps by which
-# flat timing of the top reads worse than the slice alone, against the 5 ps of the SDC.
-export HOLD_SLACK_MARGIN = 11
+# flat timing of the top reads worse than the slice alone, against the 5 ps of the SDC, and
+# for the 4 ps that the first pass lost between the repair's estimate and the extracted
+# layout: 5 + 6 + 4 = 15 ps.
+export HOLD_SLACK_MARGIN = 15
 
 # Clock tree
 #

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] sram_clocks.tcl]
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
 
 # Find the root of the SRAM distribution, its gates and the flops around each SRAM
 set root [$block findInst sram_clock_root]
@@ -29,42 +29,127 @@ foreach port {core_clk ring_clk} {
   }
 }
 
-# Return the mean arrival at the SRAM pins behind a buffer of the distribution
-proc pins_arrival {buffer} {
-  set arrivals {}
-  foreach gate [gates_behind $buffer] {
-    lassign [sram_behind_gate $gate] sram pin
-    lappend arrivals [clock_arrival [timing_pin $sram $pin] core_clk slow]
+# Hang the SRAM distribution on the clock pin's own net, the earliest point of the tree
+set clock_bterm [$block findBTerm core_clk]
+set clock_net [$clock_bterm getNet]
+[$root findITerm A] connect $clock_net
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Read the pins as extraction will. The placement estimate reads the SRAM distribution's
+# long nets slower than extraction of the routed slice does (the upper half's by up to
+# 13 ps), and the register tree in the crowded middle columns faster (by up to 10 ps).
+# The tree stage has nothing better, so each branch's gates count with the difference
+# that routed slices of this floorplan and grid showed at the slow corner, the mean of
+# the last two, keyed by column and half (0 for banks 0 and 1). Measure it again after a
+# change of floorplan, grid or distribution.
+set extraction_allowance {
+  {0 0} 4.7 {1 0} 5.0 {2 0} 7.3 {3 0} 10.3 {4 0} 9.9 {5 0} 10.6 {6 0} 3.5 {7 0} 3.1 {8 0} 2.1 {9 0} 1.8
+  {0 1} 14.1 {1 1} 13.8 {2 1} 16.8 {3 1} 17.0 {4 1} 19.4 {5 1} 20.7 {6 1} 13.0 {7 1} 10.6 {8 1} 9.9 {9 1} 10.6
+}
+proc extracted_offsets {gates around latencies allowance} {
+  set offsets {}
+  foreach {gate offset} [sram_offsets $gates $around slow $latencies] {
+    lassign [sram_behind_gate $gate] sram
+    lassign [sram_column_of [$sram getName]] column bank
+    lappend offsets $gate [expr {$offset + [dict get $allowance [list $column [expr {$bank / 2}]]]}]
   }
-  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+  return $offsets
 }
 
-# Hang the root on the core tree, twice: first with a guess of the delay from the root to
-# the SRAM pins, then with the delay measured. The root moves next to its tap, so that
-# the tree's net takes no long wire. The upper half's pins stand up to 150 um from the
-# clock pin and reach the window of 30 to 40 ps only if the register tree is later than
-# the builder makes it.
-set offset_aim 35.0
-set taps [tree_taps $block core_clk]
-set root_delay 130.0
-for {set round 1} {$round <= 2} {incr round} {
+# Delay the register tree behind the clock pin until the latest SRAM pin leads its flops
+# by the floor of the window. The aim is 3 ps over the middle of the 30 to 40 ps window,
+# since the final report trims mostly by slowing a gate down. The upper banks stand up to 150 um from the clock pin, and
+# their six stages take as long as the register tree's eight, so without this they
+# arrive with the flops or after them.
+set offset_aim 38.0
+set offset_floor 36.0
+set delay_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set latencies [flop_latencies core_clk slow]
+set offsets [dict values [extracted_offsets $gates $around $latencies $extraction_allowance]]
+set stages 0
+while {[tcl::mathfunc::min {*}$offsets] < $offset_floor} {
+  if {[incr stages] > 8} {
+    error "sram clocks: the SRAM pins still trail after 8 delay stages"
+  }
+  set delay [clock_buffer $block $delay_master clock_delay_$stages {*}[inst_middle $clock_bterm]]
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm getInst] ne $root} {
+      $iterm disconnect
+      $iterm connect [[$delay findITerm Y] getNet]
+    }
+  }
+  [$delay findITerm A] connect $clock_net
   estimate_parasitics -placement
   set latencies [flop_latencies core_clk slow]
-  set arrivals [lmap tap $taps {clock_arrival [timing_pin [[lindex $tap 0] getInst] A] core_clk slow}]
-  set targets {}
-  foreach gate $gates {
-    lassign [sram_behind_gate $gate] sram
-    lappend targets [expr {[mean_latency $latencies [dict get $around [$sram getName]]] - $offset_aim}]
-  }
-  set aim [expr {[tcl::mathop::+ {*}$targets] / [llength $targets] - $root_delay}]
-  set tap [hang_on_tree $root $taps $arrivals $aim $dbu]
-  lassign [inst_middle $tap] tap_x tap_y
-  $root setLocation $tap_x [expr {$tap_y + [[$root getMaster] getHeight]}]
-  estimate_parasitics -placement
-  set root_delay [expr {[pins_arrival $root] - [clock_arrival [timing_pin $root A] core_clk slow]}]
-  puts [format "sram clocks: hang %d, root on %s, %.1f ps to the SRAM pins" $round \
-    [[[$root findITerm A] getNet] getName] $root_delay]
+  set offsets [dict values [extracted_offsets $gates $around $latencies $extraction_allowance]]
 }
+puts [format "sram clocks: register tree delayed by %d stages, SRAM pins %.1f to %.1f ps ahead as extracted" \
+  $stages [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+
+# Slow the early parts of the distribution down to the aim, from the trunks to the gates.
+# A part gets a pad buffer in front while its earliest pin leads the aim by more than a
+# pad's delay, which is measured on the pads as they go in. Each part then takes a size
+# or threshold voltage whose delay, in the tables below, takes out the rest. The
+# tables were measured at the slow corner on the first tree of this floorplan, and hold
+# only the masters that keep the clock edge at a gate or SRAM pin under 43 ps.
+set pad_master BUFx4_ASAP7_75t_L
+set pad_delay 20.0
+set tolerance 2.5
+set branch_delays {
+  BUFx16f_ASAP7_75t_L -2.5 BUFx24_ASAP7_75t_L 0.0 BUFx16f_ASAP7_75t_R 7.2 BUFx24_ASAP7_75t_R 10.0
+}
+set gate_delays {ICGx8DC_ASAP7_75t_L 0.0 ICGx6p67DC_ASAP7_75t_L 2.8 ICGx8DC_ASAP7_75t_R 11.8}
+set trunk_delays {BUFx24_ASAP7_75t_L 0.0 BUFx24_ASAP7_75t_R 10.0}
+
+set pads 0
+set resized 0
+foreach level {trunk hub branch gate} {
+  if {$level eq "gate"} {
+    set parts $gates
+    set table $gate_delays
+  } else {
+    set parts [lmap inst [$block getInsts] {
+      if {![string match sram_clock_${level}_* [$inst getName]]} continue
+      set inst
+    }]
+    set table [expr {$level eq "branch" ? $branch_delays : $trunk_delays}]
+  }
+  for {set round 1} {$round <= 4} {incr round} {
+    set offsets [extracted_offsets $gates $around $latencies $extraction_allowance]
+    set padded {}
+    set changes 0
+    foreach part $parts {
+      set lead [tcl::mathfunc::min {*}[lmap gate [gates_at $part] {dict get $offsets $gate}]]
+      set excess [expr {$lead - $offset_aim}]
+      if {$excess > $pad_delay + $tolerance} {
+        clock_pad $block $part $pad_master sram_clock_pad_[incr pads]
+        dict set padded $part $lead
+        incr changes
+      } elseif {[clock_resize $part $table $excess $tolerance]} {
+        incr resized
+        incr changes
+      }
+    }
+    if {!$changes} break
+    estimate_parasitics -placement
+
+    # Take the pad delay from the pads of this round
+    if {[dict size $padded]} {
+      set offsets [extracted_offsets $gates $around $latencies $extraction_allowance]
+      set taken [lmap {part lead} $padded {
+        expr {$lead - [tcl::mathfunc::min {*}[lmap gate [gates_at $part] {dict get $offsets $gate}]]}
+      }]
+      set pad_delay [expr {[tcl::mathop::+ {*}$taken] / [llength $taken]}]
+    }
+  }
+  set values [dict values [extracted_offsets $gates $around $latencies $extraction_allowance]]
+  puts [format "sram clocks: %s level done, SRAM pins %.1f to %.1f ps ahead as extracted, pad delay %.1f ps" \
+    $level [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $pad_delay]
+}
+set offsets [dict values [sram_offsets $gates $around slow $latencies]]
+puts [format "sram clocks: %d pads and %d resizes, SRAM pins %.1f to %.1f ps ahead at the slow corner as estimated" \
+  $pads $resized [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 set ::sram_clock_around $around
 
 # Time the ports against the built tree. The constraints take the mean clock arrival
@@ -74,8 +159,9 @@ source $::env(SLICE_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Repair transitions with a quarter of the limit in hand, for the later revision's 75 ps
-repair_design -slew_margin 25
+# Repair transitions to 70 ps. Extraction after routing raised a few edges by 1 ps over
+# the 75 ps that the later revision allows.
+repair_design -slew_margin 30
 
 # Repair setup, then hold against the margin of config.mk
 repair_timing_helper -setup

@@ -3,7 +3,7 @@
 # Repair the transitions that timing repair left over the margin, and route the
 # changed nets again
 global_route -start_incremental
-repair_design -slew_margin 25
+repair_design -slew_margin 30
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -48,9 +48,15 @@ dict for {key gates} $groups {
 # and gets a relay halfway, since that wire alone leaves an edge of 80 ps at the trunk.
 set hub_master [$db findMaster BUFx24_ASAP7_75t_L]
 set trunks {}
+
+# Stand each hub eight rows above the middle of its branches, where it would otherwise
+# share a supply rail end with the branch buffer there. The pair drew 4 mV of static
+# drop at one rail end, nearly the whole of the slice's share.
+set hub_rise [expr {8 * [$hub_master getHeight]}]
 dict for {key branches} $hubs {
   lassign $key half side
-  set hub [clock_buffer $block $hub_master sram_clock_hub_${half}_$side {*}[centre_of $branches]]
+  lassign [centre_of $branches] hub_x hub_y
+  set hub [clock_buffer $block $hub_master sram_clock_hub_${half}_$side $hub_x [expr {$hub_y + $hub_rise}]]
   foreach branch $branches {
     [$branch findITerm A] connect [[$hub findITerm Y] getNet]
   }
@@ -74,9 +80,72 @@ dict for {half hub_insts} $trunks {
 }
 puts "sram clocks: [dict size $groups] branches, [dict size $hubs] hubs and [dict size $trunks] trunks for [llength [concat {*}[dict values $groups]]] clock gates, off core_clk until the tree stands"
 
-# Stitch the scan chains and buffer the scan enable
+# Stitch the scan chains and buffer the scan enable, which reuse some of the names above
+set sram_groups $groups
 source $hook_dir/scan_stitch.tcl
 source $hook_dir/../common/scan_enable_tree.tcl
+
+# Give the SRAM clock gates' test enables a tree of their own from the scan enable's
+# port buffer, shaped like the SRAM clock distribution. The gates are clocked about 90 ps
+# ahead of the flops, so the enable has that much less time to reach them, and through
+# the flops' tree it missed them by 13 ps.
+set enable_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set enable_bterm [$block findBTerm scan_en]
+set enable_net [$enable_bterm getNet]
+set enable_loads [$enable_net getITerms]
+set enable_port_buffer [[lindex $enable_loads 0] getInst]
+if {[llength $enable_loads] == 1 && [string match BUF* [[$enable_port_buffer getMaster] getName]]} {
+  set enable_net [[$enable_port_buffer findITerm Y] getNet]
+}
+proc enable_buffer {block master name x y} {
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_out]
+  [$inst findITerm Y] connect $net
+  return $inst
+}
+set enable_hubs {}
+dict for {key gates} $sram_groups {
+  lassign $key column half
+  lassign [centre_of $gates] x y
+  set branch [enable_buffer $block $enable_master sram_enable_branch_${column}_$half $x [expr {$y - $hub_rise}]]
+  foreach gate $gates {
+    set input [$gate findITerm SE]
+    $input disconnect
+    $input connect [[$branch findITerm Y] getNet]
+  }
+  set side [expr {$x < [lindex [inst_middle $clock_pin] 0] ? "west" : "east"}]
+  dict lappend enable_hubs "$half $side" $branch
+}
+set enable_trunks {}
+dict for {key branches} $enable_hubs {
+  lassign $key half side
+  lassign [centre_of $branches] x y
+  set hub [enable_buffer $block $enable_master sram_enable_hub_${half}_$side $x [expr {$y - $hub_rise}]]
+  foreach branch $branches {
+    [$branch findITerm A] connect [[$hub findITerm Y] getNet]
+  }
+  dict lappend enable_trunks $half $hub
+}
+lassign [inst_middle $enable_bterm] enable_x enable_y
+set enable_root [enable_buffer $block $enable_master sram_enable_root $enable_x [expr {$enable_y + 2 * [$enable_master getHeight]}]]
+dict for {half hubs_of_half} $enable_trunks {
+  lassign [centre_of $hubs_of_half] x y
+  set trunk [enable_buffer $block $enable_master sram_enable_trunk_$half $enable_x $y]
+  foreach hub $hubs_of_half {
+    [$hub findITerm A] connect [[$trunk findITerm Y] getNet]
+  }
+  set driver $trunk
+  if {($y - $enable_y) / double([$block getDbUnitsPerMicron]) > $relay_um} {
+    set driver [enable_buffer $block $enable_master sram_enable_relay_$half $enable_x [expr {($enable_y + $y) / 2}]]
+    [$trunk findITerm A] connect [[$driver findITerm Y] getNet]
+  }
+  [$driver findITerm A] connect [[$enable_root findITerm Y] getNet]
+}
+[$enable_root findITerm A] connect $enable_net
+global_connect
+puts "sram enables: [dict size $sram_groups] branches, [dict size $enable_hubs] hubs and [dict size $enable_trunks] trunks for the test enables of [llength [concat {*}[dict values $sram_groups]]] clock gates"
 
 # Legalize the moved and added cells
 detailed_placement

@@ -5,9 +5,10 @@ source [file join [file dirname [info script]] sram_columns.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Keep a quarter of each transition limit in hand in this stage's repair, for the later
-# revision's 75 ps. The margin is set here alone, so that placement keeps its own.
-set ::env(SLEW_MARGIN) 25
+# Keep 30% of each transition limit in hand in this stage's repair, for the later
+# revision's 75 ps and the rise that extraction brings. The margin is set here alone, so
+# that placement keeps its own.
+set ::env(SLEW_MARGIN) 30
 
 # Cut M6 by 10% in place of the flow's 25%. Its supply straps already count as
 # blockages, and with the full cut 103 gcell edges of M6 read as overflowing while every

@@ -1,10 +1,10 @@
 # SRAM clock distribution
 
 # The SRAM clock gates get a distribution of their own, built off the core clock and hung
-# on the register tree once it stands, so that the SRAM pins can arrive ahead of the flops
-# around them. Left to the tree builder, the gated SRAM pins are balanced against the
-# flops, and the 50 ps hold of the SRAM inputs then needs a delay cell on nearly every
-# input.
+# on the clock pin once the register tree stands, so that the SRAM pins can arrive ahead
+# of the flops around them. Left to the tree builder, the gated SRAM pins are balanced
+# against the flops, and the 50 ps hold of the SRAM inputs then needs a delay cell on
+# nearly every input.
 
 source [file join [file dirname [info script]] sram_columns.tcl]
 
@@ -125,47 +125,6 @@ proc mean_latency {latencies pins} {
   expr {$sum / $count}
 }
 
-# Return {odb iterm x y} of the input of every buffer on the ungated tree of a clock port
-proc tree_taps {block port} {
-  set taps {}
-  set pending [list [[$block findBTerm $port] getNet]]
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      if {![string match BUF* [[$inst getMaster] getName]]} continue
-      if {[string match sram_clock_* [$inst getName]]} continue
-      lappend taps [list $iterm {*}[inst_middle $inst]]
-      lappend pending [[$inst findITerm Y] getNet]
-    }
-  }
-  return $taps
-}
-
-# Hang a buffer's input on the tree net whose tap arrives nearest to the aim, a tap
-# later than the aim costing ten times as much, since an SRAM pin that comes late costs
-# hold buffers. A micron of distance counts as 0.1 ps.
-proc hang_on_tree {inst taps arrivals aim dbu} {
-  lassign [inst_middle $inst] inst_x inst_y
-  set best ""
-  set best_cost 0
-  foreach tap $taps arrival $arrivals {
-    lassign $tap iterm x y
-    set distance [expr {(abs($x - $inst_x) + abs($y - $inst_y)) / double($dbu)}]
-    set late [expr {$arrival - $aim}]
-    set cost [expr {($late > 2.0 ? 10.0 * $late : -$late) + 0.1 * $distance}]
-    if {$best eq "" || $cost < $best_cost} {
-      set best $iterm
-      set best_cost $cost
-    }
-  }
-  set input [$inst findITerm A]
-  $input disconnect
-  $input connect [$best getNet]
-  return [$best getInst]
-}
-
 # Return a new buffer at a point, driving a new net named after it
 proc clock_buffer {block master name x y} {
   set inst [odb::dbInst_create $block $master $name]
@@ -186,13 +145,92 @@ proc centre_of {insts} {
 
 # Return {gate offset} of every SRAM clock gate in one corner: the mean latency of the
 # flops around its SRAM less the arrival at its SRAM pin
-proc sram_offsets {gates around corner} {
-  set latencies [flop_latencies core_clk $corner]
+proc sram_offsets {gates around corner {latencies {}}} {
+  if {![dict size $latencies]} {
+    set latencies [flop_latencies core_clk $corner]
+  }
   set offsets {}
   foreach gate $gates {
     lassign [sram_behind_gate $gate] sram pin
     set arrival [clock_arrival [timing_pin $sram $pin] core_clk $corner]
     lappend offsets $gate [expr {[mean_latency $latencies [dict get $around [$sram getName]]] - $arrival}]
+  }
+  return $offsets
+}
+
+# Return the input pin of a distribution buffer or clock gate
+proc clock_input {inst} {
+  expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}
+}
+
+# Return the clock gates at and behind a buffer or gate of the distribution
+proc gates_at {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return [list $inst]
+  }
+  gates_behind $inst
+}
+
+# Put a new buffer of the given master in front of an instance's clock input
+proc clock_pad {block inst master name} {
+  set input [$inst findITerm [clock_input $inst]]
+  set net [$input getNet]
+  set pad [clock_buffer $block [[ord::get_db] findMaster $master] $name {*}[inst_middle $inst]]
+  $input disconnect
+  $input connect [[$pad findITerm Y] getNet]
+  [$pad findITerm A] connect $net
+  return $pad
+}
+
+# Swap an instance to the master of a table {master delay} whose delay, against its own
+# master's, comes nearest to taking out the excess without going more than the tolerance
+# past it. Return 1 if it changed.
+proc clock_resize {inst table excess tolerance} {
+  set current [[$inst getMaster] getName]
+  if {![dict exists $table $current]} {
+    return 0
+  }
+  set best $current
+  set best_left $excess
+  dict for {master delay} $table {
+    set left [expr {$excess - ($delay - [dict get $table $current])}]
+    if {$left >= -$tolerance && abs($left) < abs($best_left)} {
+      set best $master
+      set best_left $left
+    }
+  }
+  if {$best eq $current || abs($best_left) > abs($excess) - 1.0} {
+    return 0
+  }
+  $inst swapMaster [[ord::get_db] findMaster $best]
+  return 1
+}
+
+# Report the lead of every SRAM clock pin over the flops around its SRAM, one SRAM a line,
+# and the least and most of each bank
+proc report_sram_offsets {gates around corner {latencies {}}} {
+  set offsets [sram_offsets $gates $around $corner $latencies]
+  set by_sram {}
+  foreach {gate offset} $offsets {
+    lassign [sram_behind_gate $gate] sram pin
+    dict set by_sram [$sram getName] $pin $offset
+  }
+  set banks {}
+  foreach name [lsort [dict keys $by_sram]] {
+    lassign [sram_column_of $name] column bank
+    set pins [dict get $by_sram $name]
+    set words {}
+    foreach pin [lsort [dict keys $pins]] {
+      lappend words [format "%s %.1f" $pin [dict get $pins $pin]]
+      dict lappend banks $bank [dict get $pins $pin]
+    }
+    puts [format "report: SRAM column %d bank %d %s ps ahead at the %s corner (%s)" \
+      $column $bank [join $words ", "] $corner [string map {\\ {}} $name]]
+  }
+  foreach bank [lsort [dict keys $banks]] {
+    set values [dict get $banks $bank]
+    puts [format "report: SRAM bank %d clock pins %.1f to %.1f ps ahead at the %s corner" \
+      $bank [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $corner]
   }
   return $offsets
 }

@@ -21,14 +21,9 @@ read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 read_db $results/6_final.odb
 read_spef $results/6_final.spef
 
-# Read the functional constraints without the inputs' driving cell, which the timing
-# model would otherwise count into every arc from an input
-rename set_driving_cell set_driving_cell_held
-proc set_driving_cell {args} {}
+# Read the views' constraints, the functional ones without the inputs' drivers
 set ::clock_tree_built 1
 source $::env(SLICE_SDC_FILE)
-rename set_driving_cell {}
-rename set_driving_cell_held set_driving_cell
 
 # Time the built tree from the clock pins, with no source latency in the model
 set_propagated_clock [all_clocks]
