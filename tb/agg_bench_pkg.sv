@@ -307,6 +307,8 @@ package agg_bench_pkg;
     bit use_range;
     longint low;
     longint high;
+    int probe_kind;
+    int probe_slice;
   } ring_item_t;
 
   typedef struct {
@@ -316,6 +318,13 @@ package agg_bench_pkg;
     bit use_range;
     longint low;
     longint high;
+    int probe_kind;
+    int probe_slice;
   } ring_expect_t;
+
+  // Ring reads checked or recorded when they leave the ring
+  localparam int PROBE_NONE = 0;
+  localparam int PROBE_AGE = 1;
+  localparam int PROBE_RECORD = 2;
 
 endpackage

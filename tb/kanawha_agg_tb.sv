@@ -161,6 +161,16 @@ module kanawha_agg_tb;
   int script_outstanding;
   bit script_active;
 
+  // Ring clock stop and probe reads
+  bit ring_clock_stopped;
+  bit history_on;
+  realtime history_time[$];
+  longint history_low [SLICES][$];
+  longint history_high [SLICES][$];
+  longint age_reads_checked;
+  int record_node[$];
+  logic [31:0] record_data[$];
+
   // Optional trace of one chunk
   int trace_chunk;
   int trace_lag;
@@ -218,6 +228,7 @@ module kanawha_agg_tb;
     phase_ps = 1 + random_below(9000);
     #(phase_ps * 1ps);
     forever begin
+      wait (!ring_clock_stopped);
       ring_clk = 1'b1;
       #(ring_period_ns / 2.0);
       ring_clk = 1'b0;
@@ -638,6 +649,9 @@ module kanawha_agg_tb;
 
     cycle = cycle + 1;
 
+    // Allow the landing its time once the ring clock runs again
+    if (ring_clock_stopped && wake_deadline != 64'h7FFF_FFFF_FFFF_FFFF) wake_deadline = cycle + 256;
+
     // Follow the core reset
     sampled_reset = rst_n;
     core_closed = (core_low_edges >= 3);
@@ -664,6 +678,15 @@ module kanawha_agg_tb;
     end
 
     script_step();
+
+    // Record the reference counters for the snapshot age check
+    if (history_on) begin
+      history_time.push_back($realtime);
+      for (int s = 0; s < SLICES; s++) begin
+        history_low[s].push_back(stale_low[s]);
+        history_high[s].push_back(stale_high[s]);
+      end
+    end
 
     // Present the next requests and drive the response ready
     for (int p = 0; p < PORTS; p++) begin
@@ -733,6 +756,12 @@ module kanawha_agg_tb;
                              entry.low, entry.high));
             end
           end
+          if (entry.probe_kind == PROBE_AGE) begin
+            check_snapshot_age(entry.probe_slice, ring_out_data[31:0]);
+          end else if (entry.probe_kind == PROBE_RECORD) begin
+            record_node.push_back(entry.probe_slice);
+            record_data.push_back(ring_out_data[31:0]);
+          end
           frames_checked++;
         end else if (ring_out_valid) begin
           fail($sformatf("unexpected ring frame %h", ring_out_data));
@@ -752,6 +781,8 @@ module kanawha_agg_tb;
       entry.use_range = item.use_range;
       entry.low = item.low;
       entry.high = item.high;
+      entry.probe_kind = item.probe_kind;
+      entry.probe_slice = item.probe_slice;
       ring_expect_q.push_back(entry);
       if (item.window_slice >= 0) window_end[item.window_slice] = $realtime + config_window_ns;
     end else begin
@@ -857,6 +888,8 @@ module kanawha_agg_tb;
     item.use_range = 0;
     item.low = 0;
     item.high = 0;
+    item.probe_kind = PROBE_NONE;
+    item.probe_slice = 0;
     if (frame[44]) begin
       item.expected = frame;
     end else if (frame[42:40] > 3'd4) begin
@@ -1924,6 +1957,52 @@ module kanawha_agg_tb;
     end
     settle_counters();
     check_counters();
+
+    landing_with_ring_stopped();
+    settle_counters();
+    check_counters();
+  endtask
+
+  // Stop the ring clock across a core reset, so that the first transfer lands after the clear
+  // The round that lands the first transfer captures the status before slice_ready rises, so
+  // every slice must report not ready for that one round.
+  task automatic landing_with_ring_stopped();
+    int zeros [SLICES];
+    int last [SLICES];
+    string reads [SLICES];
+    $display("[%0.1f ns] reset_config: core reset while the ring clock stands", $realtime);
+    for (int t = 0; t < 8; t++) begin
+      ring_wait_idle();
+      repeat (13 + t) @(posedge ring_clk);
+      #(2.0);
+      ring_clock_stopped = 1;
+      pulse_core_reset(8, 0.1);
+      wait_cycles(300);
+
+      // Read every slice's status from the first ring edges, farthest node first
+      // so that all four nodes are sampled on the same edges, every fourth one.
+      record_node.delete();
+      record_data.delete();
+      for (int k = 0; k < 24; k++) ring_probe_read(SLICES - k % SLICES, RA_STATUS, PROBE_RECORD);
+      ring_clock_stopped = 0;
+      ring_wait_idle();
+      wait_all_ready();
+      for (int s = 0; s < SLICES; s++) begin
+        zeros[s] = 0;
+        last[s] = -1;
+        reads[s] = "";
+      end
+      for (int i = 0; i < record_node.size(); i++) begin
+        if (record_data[i] == 0) zeros[record_node[i]]++;
+        last[record_node[i]] = int'(record_data[i]);
+        reads[record_node[i]] = {reads[record_node[i]], $sformatf(" %0d", record_data[i])};
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        if (zeros[s] == 0) fail($sformatf("slice %0d reported ready in the round that landed its first transfer (reads%s)",
+                                          s, reads[s]));
+        if (last[s] != 1) fail($sformatf("slice %0d status %0d after its ports opened", s, last[s]));
+      end
+    end
   endtask
 
   // Traffic on every port, one request a cycle, and a ring frame every ring cycle
@@ -2240,6 +2319,41 @@ module kanawha_agg_tb;
     return 8'(other);
   endfunction
 
+  // A head that loses arbitration while its port's next requests stream in behind it
+  // The port's second update must reach the arbiter one cycle after the first, ahead of a
+  // pull from the next port that arrives at its head one cycle later.
+  task automatic stalled_head_rounds();
+    int winner;
+    int late;
+    int s;
+    int chunk;
+    drain();
+    collision_mode = 1;
+    for (int q = 0; q < PORTS; q++) begin
+      winner = (q + 2) % PORTS;
+      late = (q + 1) % PORTS;
+      s = int'(random_below(SLICES));
+      chunk = int'({9'(random32()), 2'(s)});
+
+      // Point the slice's arbiter at the winner
+      @(negedge core_clk);
+      push(late, make_request(OP_PULL, chunk_address(chunk), 16'h0, 8'h0, '0), 0);
+      drain();
+
+      // Collide the winner and the stalled port, then stream both ports
+      @(negedge core_clk);
+      push(winner, make_request(OP_CLEAR, chunk_address(chunk), 16'h1, 8'd60, '0), 0);
+      push(q, make_request(OP_UPDATE, chunk_address(chunk), 16'h2, 8'd60, moderate_elements()), 0);
+      push(q, make_request(OP_UPDATE, chunk_address(chunk), 16'h3, 8'd60, moderate_elements()), 0);
+      push(q, make_request(OP_PULL, chunk_address(chunk ^ 1), 16'h4, 8'h0, '0), 0);
+      for (int i = 0; i < 3; i++) push(late, make_request(OP_PULL, chunk_address(chunk ^ 2), 16'(5 + i), 8'h0, '0), 0);
+      push(late, make_request(OP_PULL, chunk_address(chunk), 16'h8, 8'h0, '0), 0);
+      for (int p = 0; p < PORTS; p++) last_chunk[p] = chunk;
+      drain();
+    end
+    collision_mode = 0;
+  endtask
+
   task automatic test_collide();
     int chunk;
     int lone_port;
@@ -2267,6 +2381,8 @@ module kanawha_agg_tb;
     wait_config_settled();
     collision_rounds(60);
     $display("[%0.1f ns] collide: random collision rounds done", $realtime);
+    stalled_head_rounds();
+    $display("[%0.1f ns] collide: stalled heads with requests behind them ordered", $realtime);
 
     // Leave every pointer away from zero, then reset and collide again
     collision_mode = 1;
@@ -2550,8 +2666,52 @@ module kanawha_agg_tb;
     item.use_range = 0;
     item.low = 0;
     item.high = 0;
+    item.probe_kind = PROBE_NONE;
+    item.probe_slice = 0;
     ring_issue_q.push_back(item);
   endtask
+
+  // Queue a read that is checked or recorded where it leaves the ring
+  task automatic ring_probe_read(int node, logic [7:0] address, int kind);
+    ring_item_t item;
+    item.frame = make_frame(0, node, address, 32'h0);
+    item.expected = {1'b1, 1'b0, 3'd0, address, 32'h0};
+    item.mask = {13'h1FFF, 32'h0};
+    item.window_slice = -1;
+    item.use_range = 0;
+    item.low = 0;
+    item.high = 0;
+    item.probe_kind = kind;
+    item.probe_slice = node - 1;
+    ring_issue_q.push_back(item);
+  endtask
+
+  // Reference stale count of one slice at a given time
+  function automatic longint history_at(int s, realtime when, bit upper);
+    for (int i = history_time.size() - 1; i >= 0; i--) begin
+      if (history_time[i] <= when) return upper ? history_high[s][i] : history_low[s][i];
+    end
+    fail("bench: snapshot age read reaches back before the counter history");
+    return 0;
+  endfunction
+
+  // A counter copy must come from a capture at least two ring cycles before the round's end
+  // The round ends a full ring cycle before the node samples the copy, and the acknowledge
+  // crosses two ring flops after the capture, so the snapshot is at least 30 ns older than
+  // the read. The check allows 25 ns, and a copy at most two rounds old.
+  function automatic void check_snapshot_age(int s, logic [31:0] value);
+    realtime sampled;
+    longint newest;
+    longint oldest;
+    sampled = $realtime - real'(5 - s) * ring_period_ns;
+    newest = history_at(s, sampled - 25.0, 1);
+    oldest = history_at(s, sampled - 200.0, 0);
+    if (longint'(value) > newest || longint'(value) < oldest) begin
+      fail($sformatf("slice %0d stale count copy %0d read at %0.1f ns, expected %0d to %0d from the snapshot of a completed round",
+                     s, value, sampled, oldest, newest));
+    end
+    age_reads_checked++;
+  endfunction
 
   // Freeze holds only the transfer register, so the rounds go on
   task automatic test_freeze();
@@ -2611,6 +2771,136 @@ module kanawha_agg_tb;
     drain();
     settle_counters();
     check_counters();
+
+    freeze_after_write();
+    settle_counters();
+    check_counters();
+
+    snapshot_age();
+    settle_counters();
+    check_counters();
+  endtask
+
+  // A write one ring cycle ahead of freeze stays out of the frozen set
+  // The transfer register loads only when a round starts, so the write is held back unless a
+  // round starts on the freeze edge. The tries step through the round by one ring cycle each.
+  task automatic freeze_after_write();
+    localparam int TRIES = 6;
+    config_set base_set [SLICES];
+    config_set written_set [SLICES];
+    int without_write [SLICES];
+    int chunk [PORTS];
+    logic [255:0] ones;
+    logic [31:0] value;
+    longint start_ring;
+    bit with_write;
+
+    $display("[%0.1f ns] freeze: writes one ring cycle ahead of freeze", $realtime);
+    for (int i = 0; i < LANES; i++) ones[16*i +: 16] = BF16_ONE;
+    for (int s = 0; s < SLICES; s++) begin
+      base_set[s] = ring_effective_set(s);
+      written_set[s] = base_set[s].copy();
+      written_set[s].bound = 0;
+      if (base_set[s].bound < 1 || ring_freeze[s]) fail("bench: freeze_after_write needs a bound above 0 and no freeze");
+      if (scale_element(BF16_ONE, base_set[s].scale[1], base_set[s].exponent[0], value) || value == 0) begin
+        fail("bench: freeze_after_write needs a nonzero sum at staleness 1");
+      end
+      without_write[s] = 0;
+      chunk[s] = int'({4'h0, 5'(random32()), 2'(s)});
+      last_chunk[s] = chunk[s];
+    end
+
+    @(posedge ring_clk);
+    start_ring = ring_cycle;
+    for (int t = 0; t < TRIES; t++) begin
+      // Write the bound and freeze on consecutive ring cycles
+      for (int s = 0; s < SLICES; s++) announce_set(s, written_set[s]);
+      while (ring_cycle < start_ring + 121 * t) @(posedge ring_clk);
+      for (int s = 0; s < SLICES; s++) begin
+        ring_write(s + 1, RA_BOUND, 32'(written_set[s].bound));
+        ring_write(s + 1, RA_FREEZE, 32'h1);
+      end
+      ring_wait_idle();
+      for (int s = 0; s < SLICES; s++) window_end[s] = 64'h7FFF_FFFF_FFFF_FFFF;
+      repeat (20) @(posedge ring_clk);
+
+      // Probe with a lag of 1, which only the written bound drops
+      @(negedge core_clk);
+      for (int p = 0; p < PORTS; p++) begin
+        capture[p] = 1;
+        observed[p].delete();
+        push(p, make_request(OP_CLEAR, chunk_address(chunk[p]), 16'h0, 8'd100, '0), 0);
+        push(p, make_request(OP_UPDATE, chunk_address(chunk[p]), 16'h0, 8'd99, ones), 0);
+        push(p, make_request(OP_PULL, chunk_address(chunk[p]), 16'(t), 8'h0, '0), 0);
+      end
+      drain();
+      for (int p = 0; p < PORTS; p++) begin
+        if (observed[p].size() != 1) fail($sformatf("freeze: port %0d returned %0d probe pulls", p, observed[p].size()));
+        with_write = (observed[p][0][511:0] === 512'd0);
+        if (with_write) begin
+          stale_low[p] += LANES;
+        end else begin
+          stale_high[p] -= LANES;
+          without_write[p]++;
+        end
+        capture[p] = 0;
+      end
+      $display("[%0.1f ns] freeze: try %0d, frozen sets without the write %0d/%0d/%0d/%0d", $realtime, t,
+               without_write[0], without_write[1], without_write[2], without_write[3]);
+
+      // Restore the bound and lift the freeze
+      for (int s = 0; s < SLICES; s++) begin
+        ring_write(s + 1, RA_BOUND, 32'(base_set[s].bound));
+        ring_write(s + 1, RA_FREEZE, 32'h0);
+      end
+      wait_config_settled();
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      if (without_write[s] < TRIES / 2) begin
+        fail($sformatf("freeze: slice %0d froze a write made after its round started in %0d of %0d tries",
+                       s, TRIES - without_write[s], TRIES));
+      end
+    end
+  endtask
+
+  // Counter reads while every slice drops sixteen elements a cycle
+  task automatic snapshot_age();
+    int chunk [PORTS];
+    longint checked_before;
+
+    $display("[%0.1f ns] freeze: counter copies against the age of their snapshot", $realtime);
+    @(negedge core_clk);
+    for (int p = 0; p < PORTS; p++) begin
+      chunk[p] = int'({9'(random32()), 2'(p)});
+      push(p, make_request(OP_CLEAR, chunk_address(chunk[p]), 16'h0, 8'd120, '0), 0);
+      last_chunk[p] = chunk[p];
+    end
+    drain();
+    history_time.delete();
+    for (int s = 0; s < SLICES; s++) begin
+      history_low[s].delete();
+      history_high[s].delete();
+    end
+    history_on = 1;
+    repeat (25) @(posedge ring_clk);
+
+    // Stream updates with a lag of 20, and read each slice's count on consecutive ring cycles
+    checked_before = age_reads_checked;
+    @(negedge core_clk);
+    for (int i = 0; i < 800; i++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        push(p, make_request(OP_UPDATE, chunk_address(chunk[p]), 16'(i), 8'd100, moderate_elements()), 0);
+      end
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      for (int k = 0; k < 14; k++) ring_probe_read(s + 1, RA_STALE_COUNT, PROBE_AGE);
+    end
+    ring_wait_idle();
+    drain();
+    history_on = 0;
+    if (age_reads_checked - checked_before != 4 * 14) fail("bench: snapshot age reads went missing");
+    $display("[%0.1f ns] freeze: %0d counter copies were at least two ring cycles old", $realtime,
+             age_reads_checked - checked_before);
   endtask
 
   task automatic run_test();
@@ -2709,6 +2999,9 @@ module kanawha_agg_tb;
     script_outstanding = 0;
     script_wait_left = -1;
     ring_activity_on = 0;
+    ring_clock_stopped = 0;
+    history_on = 0;
+    age_reads_checked = 0;
     edge_traffic_on = 0;
     edge_step = 0;
     op_weight_update = 50;
