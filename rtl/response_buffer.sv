@@ -24,7 +24,6 @@ module response_buffer (
   logic [3:0]           count_kept;
   logic [3:0]           count_taken;
   logic                 output_load;
-  logic                 output_clock;
   logic [WordWidth-1:0] read_word;
 
   // Write each entry through its own clock gate
@@ -79,15 +78,13 @@ module response_buffer (
   end
 
   // Load the output register
-  clock_gate u_output_gate (
-    .clock       (clock),
-    .enable      (output_load),
-    .test_enable (test_enable),
-    .gated_clock (output_clock)
-  );
-
-  always_ff @(posedge output_clock) begin
-    response_data <= read_word;
+  // Its load depends on resp_ready, which arrives 400 ps into the cycle, so the register
+  // takes an enable rather than a clock gate, whose enable must settle before the gate's
+  // earlier clock.
+  always_ff @(posedge clock) begin
+    if (output_load) begin
+      response_data <= read_word;
+    end
   end
 
   always_ff @(posedge clock) begin
