@@ -10,7 +10,8 @@ and nothing was simulated or run to find it. The fixes are part of the
 Kanawha-AGG specification.
 
 The last column names the testbench run or script that covers each row.
-None of them has been run yet.
+Every bench run named here passes at both levels; the layout scripts and
+checks are run by ``make ci`` and ``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -277,3 +278,76 @@ format and the port-close timing, and found no fault in them.
      - Every element counts in exactly one drop counter. The stale drop
        takes precedence, and a stale element is not examined for NaN.
      - ``test=cases``, ``test=random`` (drop counters against the model)
+
+Findings from the layout runs
+=============================
+
+These rows come from the placed and routed runs of the top, which the run
+records describe.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 9 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - The response buffers (about 4,700 um2 a port with their logic) do
+       not fit the 60 um east strip at the placement density, so a port's
+       output register sat up to 500 um from its pins and missed the
+       340 ps output budget by up to 120 ps.
+     - serious
+     - The east strip is widened to 75.96 um and the west strip narrowed
+       to 44.93 um, and each port's buffer with its logic cone is guided
+       into the quarter of the strip beside its pins.
+     - the top's placed timing (run record of the east strip) and the
+       floorplan check
+   * - L2
+     - The output register of each response port was loaded through a
+       clock gate whose enable depends on resp_ready, which arrives 400 ps
+       into the cycle. The gate is clocked about 150 ps ahead of the flops
+       behind it, while the port budget counts from their mean arrival, so
+       the gate's enable check missed by 365 ps on the routed top.
+     - serious
+     - The output register takes an enable instead of a clock gate.
+     - the routed top's slack (``make top-route-check``) and sign-off's
+       slack check
+   * - L3
+     - Scan chains stitched by place alone link flops behind different
+       clock gates, whose branches differ by up to 150 ps, and the first
+       routed top took 28,500 hold buffers on scan inputs (9.4% of the cell
+       area, against 7%).
+     - moderate
+     - The top's chains keep the flops behind each clock gate together.
+     - the cell mix check (``make cell-mix-check``) and the scan flush
+
+Surviving mutants
+=================
+
+Sign-off's mutant runs draw 30 mutants over all modules and 20 in control
+logic at each level. After the bench's later checks, five survive, and no
+sequence at the ports can tell them from the design:
+
+* ``bf16_multiply.sv``, the constant -128 of the low exponent clamp made
+  -96. Product exponents from -128 to -97 then clamp to -128. The
+  exponent feeds only the fixed-point conversion, where the bit position
+  is the exponent plus at most 64, so both designs shift the product out
+  below half a unit and add zero with no carry.
+* ``clock_gate.sv``, the enable of an SRAM read or write clock gate stuck
+  at 1 (one mutant at each level). The SRAM's own read and write enables
+  still carry the real enables, and the SRAM acts only when they are 1 at
+  the clock edge, so the extra clock edges cost power only.
+* ``sram_2p_64x64.sv``, the write enable of an ingress SRAM stuck at 1.
+  The write clock still passes its clock gate only when the write enable
+  is 1 while scan_en is 0. With scan_en at 1 the state is undefined by the
+  specification until both resets, after which every entry is written
+  before it is read.
+* ``ring_transfer.sv``, capture inverted on the core's holding register of
+  the configuration. The register then follows the transfer register every
+  cycle. The transfer register changes only at a round start, two to three
+  core cycles before the capture, and stays still until after the wave has
+  read the holding register for the last time, five edges after the
+  capture, at the specified ratio of the clocks.

@@ -137,6 +137,8 @@ module kanawha_agg_tb;
   longint opcode_errors [PORTS];
   longint address_errors [PORTS];
   longint pulls_checked;
+  longint exact_pulls_checked;
+  longint pull_latency_longest;
 
   // Reference state of the ring registers
   int ring_bound [SLICES];
@@ -579,6 +581,12 @@ module kanawha_agg_tb;
       end
       if (offer_pending[p] && resp_data[p] !== last_offer[p]) begin
         fail($sformatf("resp%0d_data changed while waiting for ready", p));
+      end
+      if (head.exact && !head.seen) begin
+        exact_pulls_checked++;
+        if (cycle - head.accept_cycle - 1 > pull_latency_longest) begin
+          pull_latency_longest = cycle - head.accept_cycle - 1;
+        end
       end
       head.seen = 1;
       matched = 0;
@@ -1493,6 +1501,9 @@ module kanawha_agg_tb;
   task automatic test_pulls();
     longint accepted_before;
     longint accepted_full;
+    longint rate_start_cycle;
+    longint rate_start_count;
+    real rate;
     int s;
     power_up(0);
     ready_strict = 1;
@@ -1510,6 +1521,20 @@ module kanawha_agg_tb;
     pull_bursts(0);
     $display("[%0.1f ns] pulls: bursts on all four ports", $realtime);
     pull_bursts(1);
+
+    // Measure one port pulling every cycle
+    $display("[%0.1f ns] pulls: port 0 pulls every cycle", $realtime);
+    @(negedge core_clk);
+    for (int i = 0; i < 400; i++) begin
+      push(0, make_request(OP_PULL, chunk_address(int'({9'(random32()), 2'(i % SLICES)})), 16'(i), 8'h0, '0), 0);
+    end
+    wait_cycles(100);
+    rate_start_cycle = cycle;
+    rate_start_count = accepted_total[0];
+    wait_cycles(200);
+    rate = real'(accepted_total[0] - rate_start_count) / real'(cycle - rate_start_cycle);
+    $display("FIGURE pull_rate_per_cycle %0.3f", rate);
+    drain();
 
     // Fill port 0 behind a stalled response port
     $display("[%0.1f ns] pulls: port 0 stalled until its queue is full", $realtime);
@@ -2989,6 +3014,8 @@ module kanawha_agg_tb;
     junk_data = 1;
     frames_checked = 0;
     pulls_checked = 0;
+    exact_pulls_checked = 0;
+    pull_latency_longest = 0;
     counters_exact = 0;
     status_exact = 1;
     status_stable_from = 0.0;
@@ -3045,6 +3072,7 @@ module kanawha_agg_tb;
       if (expect_q[p].size() > 0) fail($sformatf("resp%0d still owes %0d responses", p, expect_q[p].size()));
     end
     if (ring_expect_q.size() > 0) fail("ring frames still outstanding at the end");
+    if (exact_pulls_checked > 0) $display("FIGURE pull_latency_cycles %0d", pull_latency_longest);
     $display("BENCH checked %0d pulls and %0d ring frames in %0d core cycles",
              pulls_checked, frames_checked, cycle);
     $display("BENCH PASS");
