@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/flow_top/synth/kanawha_agg.v"
-def = "build/flow_top/kanawha_agg_placed.def"
+def = "build/flow_top/results/asap7/kanawha_agg/base/6_final.def"
 gds = "build/flow_top/results/asap7/kanawha_agg/base/6_final.gds"
 
 # pipe and ring ports in the shift mode, held to their functional budgets
@@ -71,3 +71,24 @@ name = "agg_slice"
 lef = "build/flow_slice/views/agg_slice.lef"
 gds = "build/flow_slice/results/asap7/agg_slice/base/6_final.gds"
 lib = { slow = "build/flow_slice/views/agg_slice_slow.lib", typical = "build/flow_slice/views/agg_slice_typical.lib", fast = "build/flow_slice/views/agg_slice_fast.lib" }
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+reason = "outside pins, asserted and released through the two-flop reset synchronizer of each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_transfer.acknowledge", "u_ring_node.u_transfer.request"]
+reason = "four-phase request and acknowledge levels of the top's ring node, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_transfer.transfer_config", "u_ring_node.u_transfer.core_snapshot"]
+reason = "held still from before the request (resp. acknowledge) rises until after the other side has loaded them on the synchronized level"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the layout flow"

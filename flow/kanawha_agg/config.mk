@@ -17,8 +17,10 @@ slice_views = $(project_dir)/build/flow_slice/views
 SLICE_LEF ?= $(slice_views)/agg_slice.lef
 SLICE_SLOW_LIB ?= $(slice_views)/agg_slice_slow.lib
 SLICE_FAST_LIB ?= $(slice_views)/agg_slice_fast.lib
+SLICE_GDS ?= $(project_dir)/build/flow_slice/results/asap7/agg_slice/base/6_final.gds
 export ADDITIONAL_LEFS = $(SLICE_LEF) $(platform_dir)/lef/fakeregfile_64x64.lef
 export ADDITIONAL_LIBS = $(platform_dir)/lib/NLDM/fakeregfile_64x64.lib $(SLICE_SLOW_LIB)
+export ADDITIONAL_GDS = $(SLICE_GDS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # Corners: repair at the slow one, hold also at the fast one

@@ -26,6 +26,32 @@ proc nearest_flop {block names point taken} {
   return $best
 }
 
+# Return the scan flops of one clock in the stripe order, with the flops behind each clock
+# gate kept together, groups in the order of their middle flop. Neighbours behind
+# different gates see the skew between the gates' branches, and the first routed top
+# took 28,500 hold buffers on such links.
+proc scan_order_by_gate {block clock stripe_um} {
+  set order [scan_order $block $clock $stripe_um]
+  set groups {}
+  set place {}
+  set index 0
+  foreach name $order {
+    dict lappend groups [[[[$block findInst $name] findITerm CLK] getNet] getName] $name
+    dict set place $name $index
+    incr index
+  }
+  set ranks {}
+  dict for {net members} $groups {
+    lappend ranks [list [dict get $place [lindex $members [expr {[llength $members] / 2}]]] $net]
+  }
+  set result {}
+  foreach rank [lsort -integer -index 0 $ranks] {
+    lappend result {*}[dict get $groups [lindex $rank 1]]
+  }
+  puts "scan: $clock flops in [dict size $groups] groups by clock net"
+  return $result
+}
+
 # Sort free flops into square buckets of 20 um, for the corridor search
 proc scan_buckets {block names taken} {
   set size [expr {20 * [$block getDbUnitsPerMicron]}]
@@ -96,7 +122,7 @@ proc scan_corridor {block bucketsVar takenVar from to first} {
 # scan ports and its slice's scan pins, so that the long links run between flops of the
 # top, which have the whole period. Runs go to the slots nearest to them.
 foreach clock {core_clk ring_clk} {
-  set order [scan_order $block $clock 20.0]
+  set order [scan_order_by_gate $block $clock 20.0]
   set taken {}
   foreach chain $chains($clock) {
     set slice [$block findInst u_slice[expr {$chain / 4}]]
