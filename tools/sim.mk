@@ -19,8 +19,8 @@ SIM_SLICE_NETLIST ?= $(SIM_SLICE_RESULTS)/6_final.v
 SIM_SLICE_SYNTH ?= $(SIM_ROOT)/build/flow_slice/synth/agg_slice.v
 SIM_TOP_SYNTH ?= $(SIM_ROOT)/build/flow_top/synth/kanawha_agg.v
 
-# The top has no routed database yet, so its flush runs on the placed one
-SIM_TOP_ODB ?= $(SIM_TOP_RESULTS)/3_place.odb
+# The top's flush runs on its routed database
+SIM_TOP_ODB ?= $(SIM_TOP_RESULTS)/6_final.odb
 SIM_TOP_NETLIST ?= $(GATESIM_WORK)/kanawha_agg/kanawha_agg_$(basename $(notdir $(SIM_TOP_ODB))).v
 
 # Logs in which the stitching hooks list the chains
