@@ -5,6 +5,8 @@
 include tools/tools.mk
 include tools/top.mk
 include tools/eqcheck.mk
+include tools/sim.mk
+include tools/flat.mk
 -include model/model.mk
 
 SIGNOFF ?= signoff
@@ -13,27 +15,47 @@ SIGNOFF_CORES ?= 4
 
 SLICE_FINAL_ODB = $(SLICE_RESULTS)/6_final.odb
 SLICE_FINAL_DEF = $(SLICE_RESULTS)/6_final.def
+SLICE_LOGS = $(SLICE_WORK)/logs/asap7/agg_slice/base
 TOP_PLACED_DEF = $(TOP_WORK)/kanawha_agg_placed.def
 TOP_PLACED_ODB = $(TOP_RESULTS)/3_place.odb
+TOP_FINAL_ODB = $(TOP_RESULTS)/6_final.odb
+TOP_FINAL_DEF = $(TOP_RESULTS)/6_final.def
+TOP_LOGS = $(TOP_WORK)/logs/asap7/kanawha_agg/base
 
-.PHONY: help ci ci-function ci-layout slice-route function mutants unit-tests slice-place top-place slice-early top-early \
-  slice-layout-check top-layout-check slice-eqcheck top-eqcheck floorplan-check
+# A check whose miss may stand as a row of signoff/pending: make fails on an unlisted
+# miss, and on a listed row that no longer misses
+OPEN_ITEM = $(PYTHON) scripts/open_items.py run
+
+.PHONY: help ci ci-function ci-layout function mutants unit-tests bench-figures \
+  slice-place slice-route slice-early slice-route-check slice-layout-check slice-eqcheck \
+  top-place top-route top-early top-route-check top-layout-check top-eqcheck top-eqcheck-synth \
+  floorplan-check cell-mix-check own-checks signoff
 
 help:
 	@echo "make ci             what continuous integration runs (the README's test command)"
-	@echo "make function       lock, design and bench sign-off checks of both levels"
-	@echo "make mutants        mutant runs of the bench"
+	@echo "make signoff        every level from a clean checkout to GDS, sign-off and the project's checks"
+	@echo "make function       lock, design, bench and coverage sign-off checks of both levels"
+	@echo "make mutants        mutant runs of the bench at both levels"
 	@echo "make slice-place    synthesis, floorplan and placement of agg_slice"
+	@echo "make slice-route    clock tree, routing, GDS and views of agg_slice"
 	@echo "make top-place      synthesis, floorplan and placement of kanawha_agg"
+	@echo "make top-route      clock tree, routing and GDS of kanawha_agg"
+	@echo "make own-checks     flat timing, cell mix, scan flush and reset checks of the routed levels"
 	@echo "make model          the protocol models (outside CI)"
 
-# Check the sources and the bench
+# Check the sources, the bench and its coverage
 function:
-	$(SIGNOFF) run signoff/agg_slice.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/agg_slice.function
-	$(SIGNOFF) run signoff/kanawha_agg.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/kanawha_agg.function
+	$(SIGNOFF) run signoff/agg_slice.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage --out build/signoff/agg_slice.function
+	$(SIGNOFF) run signoff/kanawha_agg.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage --out build/signoff/kanawha_agg.function
 
 mutants:
 	$(SIGNOFF) run signoff/kanawha_agg.toml -j $(SIGNOFF_CORES) --only mutants --out build/signoff/kanawha_agg.mutants
+	$(SIGNOFF) run signoff/agg_slice.toml -j $(SIGNOFF_CORES) --only mutants --out build/signoff/agg_slice.mutants
+
+# Hold the bench's pull latency, pull rate and throughput to the specification
+bench-figures:
+	$(PYTHON) scripts/check_bench_figures.py 'build/signoff/kanawha_agg.function/bench/run.test=pulls.log' \
+	  'build/signoff/kanawha_agg.function/bench/run.test=workload.log'
 
 # Test the project's own scripts and model
 unit-tests:
@@ -51,11 +73,16 @@ slice-route:
 	$(MAKE) agg_slice-finish
 	$(MAKE) agg_slice-views
 
-# Place the top on the placed slice's views
+# Place the top on the routed slice's views, then take it to GDS
 top-place:
 	$(MAKE) kanawha_agg-synth
 	$(MAKE) kanawha_agg-place
 	$(MAKE) kanawha_agg-def kanawha_agg-image
+
+top-route:
+	$(MAKE) kanawha_agg-cts
+	$(MAKE) kanawha_agg-route
+	$(MAKE) kanawha_agg-finish
 
 # Hold the placed levels to their constraints, taps, macros and grid
 slice-early:
@@ -70,22 +97,50 @@ slice-layout-check:
 top-layout-check:
 	$(SIGNOFF) run signoff/kanawha_agg.toml -j $(SIGNOFF_CORES) --only placement,macros,grid --out build/signoff/kanawha_agg.layout
 
-# Prove the placed netlists equal to the RTL
+# Hold the routed levels to zero router markers and zero slack in the flow's own report
+slice-route-check:
+	$(PYTHON) scripts/open_items.py route agg_slice --route $(SLICE_LOGS)/5_2_route.json --report $(SLICE_LOGS)/6_report.json
+
+top-route-check:
+	$(PYTHON) scripts/open_items.py route kanawha_agg --route $(TOP_LOGS)/5_2_route.json --report $(TOP_LOGS)/6_report.json
+
+# Prove the routed netlists equal to the RTL; the synthesized top is proved too
 slice-eqcheck:
 	$(MAKE) eqcheck-agg_slice NETLIST=$(SLICE_FINAL_ODB)
 
-# The placed top's proof ends undecided (listed in signoff/pending), so CI proves the
-# synthesized top and the placed one stays a target of its own
 top-eqcheck:
 	$(MAKE) eqcheck-kanawha_agg NETLIST=$(TOP_NETLIST)
+	$(OPEN_ITEM) eqcheck_routed_kanawha_agg -- $(MAKE) eqcheck-kanawha_agg NETLIST=$(TOP_FINAL_ODB)
 
-top-eqcheck-placed:
-	$(MAKE) eqcheck-kanawha_agg NETLIST=$(TOP_PLACED_ODB)
-
-# Hold the placed levels to the floorplan and scan targets
+# Hold the levels to the floorplan and scan targets
 floorplan-check:
 	$(PYTHON) scripts/check_floorplan.py agg_slice $(SLICE_FINAL_DEF) --stitched
 	$(PYTHON) scripts/check_floorplan.py kanawha_agg $(TOP_PLACED_DEF) --var SLICE_LEF=$(SLICE_LEF) --stitched
+
+# Hold buffers, SLVT share and the slice's utilization
+cell-mix-check:
+	$(OPEN_ITEM) cell_mix_agg_slice -- $(PYTHON) scripts/check_cell_mix.py agg_slice $(SLICE_FINAL_DEF) --utilization
+	$(OPEN_ITEM) cell_mix_kanawha_agg -- $(PYTHON) scripts/check_cell_mix.py kanawha_agg $(TOP_FINAL_DEF) --lef $(SLICE_LEF)
+
+# The project's checks of the routed levels: flat timing and skew across the hierarchy,
+# the cell mix, scan chain flushes and the four-state reset run
+own-checks:
+	$(OPEN_ITEM) flat_timing_kanawha_agg -- $(MAKE) flat-timing
+	$(MAKE) cell-mix-check
+	$(OPEN_ITEM) scan_flush_agg_slice -- $(MAKE) scan-flush-agg_slice
+	$(OPEN_ITEM) scan_flush_kanawha_agg -- $(MAKE) scan-flush-kanawha_agg
+	$(OPEN_ITEM) reset_x_kanawha_agg -- $(MAKE) reset-x-check reset-x-check-layout
+
+# Every level from a clean checkout to GDS, then sign-off and the project's checks
+signoff:
+	$(MAKE) slice-place
+	$(MAKE) slice-route
+	$(MAKE) agg_slice-handoff
+	$(MAKE) top-place
+	$(MAKE) top-route
+	$(SIGNOFF) run signoff/agg_slice.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/kanawha_agg.toml -j $(SIGNOFF_CORES)
+	$(MAKE) floorplan-check own-checks
 
 # Everything that continuous integration runs, in two independent halves
 ci:
@@ -95,13 +150,16 @@ ci:
 ci-function:
 	$(MAKE) unit-tests
 	$(MAKE) function
+	$(MAKE) bench-figures
 	$(MAKE) mutants
 
 ci-layout:
 	$(MAKE) slice-place
 	$(MAKE) slice-early
 	$(MAKE) slice-route
-	$(MAKE) slice-layout-check slice-eqcheck
+	$(MAKE) slice-route-check slice-layout-check slice-eqcheck
 	$(MAKE) top-place
-	$(MAKE) top-early top-layout-check top-eqcheck
-	$(MAKE) floorplan-check
+	$(MAKE) top-early
+	$(MAKE) top-route
+	$(MAKE) top-route-check top-layout-check top-eqcheck
+	$(MAKE) floorplan-check own-checks
