@@ -7,6 +7,9 @@ export OPENROAD_EXE ?= /usr/local/bin/laypnr
 VIEWER_EXE ?= openroad
 THREADS ?= 4
 
+# The top's runs repeat exactly at a fixed thread count: its records come from 8
+TOP_THREADS ?= 8
+
 # Project folders, from the repository root
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 TOP_WORK ?= $(PROJECT_ROOT)/build/flow_top
@@ -24,13 +27,13 @@ SLICE_FAST_LIB ?= $(SLICE_VIEWS)/agg_slice_fast.lib
 # Synthesis: gatesyn writes the netlist that the stock flow takes as SYNTH_NETLIST_FILES
 $(TOP_NETLIST): $(TOP_RTL) $(SLICE_SLOW_LIB) $(wildcard $(PROJECT_ROOT)/constraints/kanawha_agg/*.sdc) $(PROJECT_ROOT)/tools/top_synth.tcl
 	mkdir -p $(TOP_SYNTH_DIR)
-	cd $(PROJECT_ROOT) && PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 NUM_CORES=$(THREADS) \
+	cd $(PROJECT_ROOT) && PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 NUM_CORES=$(TOP_THREADS) \
 	  $(SYNTH_EXE) tools/top_synth.tcl $(TOP_SYNTH_DIR) $(SLICE_SLOW_LIB) $(TOP_RTL) 2>&1 | tee $(TOP_SYNTH_DIR).log
 
 # Layout: the stock flow with laypnr in place of openroad, as for the slice
 TOP_FLOW = $(MAKE) -C $(PROJECT_ROOT) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/kanawha_agg/config.mk WORK_HOME=$(TOP_WORK) \
-  NUM_CORES=$(THREADS) OPENROAD_EXE=$(OPENROAD_EXE) SLICE_LEF=$(SLICE_LEF) SLICE_SLOW_LIB=$(SLICE_SLOW_LIB) SLICE_FAST_LIB=$(SLICE_FAST_LIB) \
+  NUM_CORES=$(TOP_THREADS) OPENROAD_EXE=$(OPENROAD_EXE) SLICE_LEF=$(SLICE_LEF) SLICE_SLOW_LIB=$(SLICE_SLOW_LIB) SLICE_FAST_LIB=$(SLICE_FAST_LIB) \
   SYNTH_NETLIST_FILES=$(TOP_NETLIST) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASR* DHL* DLL*'
 TOP_KEEP_SYNTH = -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
