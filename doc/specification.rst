@@ -1022,7 +1022,11 @@ closing, ASAP7 at 20,000 cells and more). Scaled to 4.3 W/mm2 (a factor of
 The bumps of each rail therefore stand 30 um apart in both directions,
 about 17 x 14 = 238 a rail, with the other rail's bumps offset by half a
 pitch in both directions, which leaves 3 um between neighbouring feed
-areas. The figure is an estimate until sign-off measures the drop on the
+areas. The M8 and M9 straps of each rail repeat every 6 um, the other
+rail's 3 um over, and the first VDD bump stands at (16.812, 18.580) um on a
+crossing, so every bump's feed area holds 3 x 3 crossings of its rail
+(2,142 feed points a rail). A mesh at the first pitch of 21.6 um left 166
+of the 238 VDD bumps with no crossing in their area. The figure is an estimate until sign-off measures the drop on the
 sustained workload. If the measured power is higher, the pitch shrinks with
 the square root of the ratio.
 
@@ -1037,6 +1041,16 @@ chain 4s + k is chain k of u_slice<s>), and the top's own flip-flops are
 stitched at layout into the chains of their own clock domain. No chain ends
 on a synchronizer's first stage. After a shift the engine's state is
 undefined, so you apply both resets before functional use.
+
+
+RTL freeze
+==========
+
+The RTL of both levels is frozen at commit 3792c5d, the last change that a
+layout run called for (the response output register loaded by enable, row
+L2 of the Kanawha-AGG design review). A later change to rtl/ needs a reason
+from a report, a review or a failing test, given in its commit message and
+in the record of the run that found it.
 
 
 Revision B0

@@ -1,5 +1,8 @@
-include = "signoff/kanawha_agg.limits.toml"
+include = ["signoff/kanawha_agg.limits.toml", "signoff/kanawha_agg.bumps.toml"]
 design = "design.json"
+
+# The top is seven times the slice, so every tool gets three times its time-out
+patience = 3
 
 [files]
 synth = "build/flow_top/synth/kanawha_agg.v"

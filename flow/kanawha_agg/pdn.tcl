@@ -14,10 +14,14 @@ add_pdn_stripe -grid {top} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} 
 add_pdn_stripe -grid {top} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.300}
 add_pdn_stripe -grid {top} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4} -offset {0.513}
 
-# Add M7 straps over the whole die, the slices included, and the M8/M9 mesh under the bumps
+# Add M7 straps over the whole die, the slices included, and the M8/M9 mesh under the bumps.
+# Each rail's bumps stand 30 um apart and are fed at every crossing of their rail's
+# straps in a 12 x 12 um area, so the mesh repeats every 6 um a rail, with the other
+# rail 3 um over: a bump then sits on 3 x 3 crossings of its rail. The offsets put the
+# first VDD bump, at (16.812, 18.580) um, on a crossing.
 add_pdn_stripe -grid {top} -layer {M7} -width {0.544} -spacing {0.32} -pitch {10.8} -offset {2.0}
-add_pdn_stripe -grid {top} -layer {M8} -width {1.6} -spacing {1.6} -pitch {21.6} -offset {4.0}
-add_pdn_stripe -grid {top} -layer {M9} -width {1.6} -spacing {1.6} -pitch {21.6} -offset {4.0}
+add_pdn_stripe -grid {top} -layer {M8} -width {1.6} -spacing {1.4} -pitch {6.0} -offset {2.500}
+add_pdn_stripe -grid {top} -layer {M9} -width {1.6} -spacing {1.4} -pitch {6.0} -offset {0.732}
 
 # Join the layers. The M6-M7 and M8-M9 cuts get a wider pitch, since pdngen's default
 # arrays break the kit's via spacing there.
