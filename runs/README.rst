@@ -60,3 +60,23 @@ slice abstract, are estimates too.
      - 0
      - 6,365
      - 2e122a3
+   * - :doc:`slice-a0-second-pass`
+     - agg_slice
+     - sign-off (routed, GDS)
+     - +12.8
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - 6,280
+     - 25ef296
+   * - :doc:`top-a0-first-pass` (B5)
+     - kanawha_agg
+     - GDS
+     - -106.9
+     - -2,781
+     - -20.8
+     - 0 after detailed route
+     - 0
+     - 33,785 (cells without macros)
+     - see the record

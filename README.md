@@ -9,59 +9,41 @@ crossbars, the pull credits and the register ring. Each slice takes one operatio
 at 1.175 GHz the engine peaks at 75.2 G elements/s. The design is implemented in the ASAP7
 PDK.
 
-![Placed top level](runs/images/kanawha_agg_placed.png)
+![Routed top level](runs/images/top-a0-first-pass.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, and the design review table is `doc/design_review.rst`.
 
 ## Status
 
-Nothing is signed off yet: no level has a SIGNOFF PASS.
+Nothing is signed off yet: no level has a SIGNOFF PASS. The RTL is frozen at commit
+3792c5d (see the specification, section RTL freeze); later RTL changes need a reason from
+a report, a review or a failing test.
 
 Closed so far (figures from the runs named in the table below):
 
-- Full-size RTL of both levels, 16 lanes (the measured count nearer the planned 65,000
-  cells a slice), the bench passing on it in ten of its eleven runs, the reference model
-  with its nine directed cases, and the two protocol models (`make model`).
-- The slice synthesized, placed, clock-tree built, routed with no router violation and
-  streamed to GDS, and signed off in every check but those in `signoff/pending`: slack,
-  clocks, electrical, routing, DRC, LVS, equivalence, crossings and gate simulation pass.
-- The top synthesized and placed at full size on the designed floorplan, with
-  `signoff run --early` passing on the placed DEF.
+- Full-size RTL of both levels, 16 lanes, with the bench passing all eleven of its runs,
+  100% line and branch coverage at both levels, and mutant runs catching 27/30 and 20/20 at
+  the top and 29/30 and 19/20 at the slice (the five survivors are argued unobservable in
+  the review table). The reference model, its directed cases and the two protocol models
+  (`make model`) pass.
+- The slice through a second layout pass to GDS and its views: setup, hold, clocks,
+  electrical, routing, DRC, LVS, equivalence, crossings and static drop pass at sign-off,
+  and its 80 SRAM clock pins lead their flops by 33.2 to 39.6 ps at SS.
+- The top placed within its target (+8.6 ps with ideal clocks), then clock-tree built from
+  a root midway between the four slice clock pins, routed with no router marker, and
+  streamed to GDS with the slices inside. The scan flush passes on both routed levels, the
+  four-state reset run passes, and core-clock skew across the hierarchy is 116.7 ps.
 
 Open (each stands in `signoff/pending` with its figure):
 
-- The top's placed timing misses the -43 ps target at -119.5 ps: the response buffers
-  spill out of the east strip and the output registers sit far from their pins.
-- Static IR drop of the slice: 1.71% on VDD against its 0.6% share.
-- The bench's run `test=freeze` expects the earlier freeze rule and fails; coverage and
-  mutants cannot run until it passes.
-- The placed top's equivalence proof ends undecided; CI proves the synthesized top.
-- Not run yet: the top's clock tree, routing and whole sign-off, flat timing across the
-  hierarchy, the scan shift simulation, the four-state reset simulation and revision B0.
-
-## Targets
-
-| Target | Specification | Measured | Run | Commit |
-|---|---|---|---|---|
-| core clock, slice | 851 ps at SS | setup slack +10.3 ps, routed and extracted | `runs/slice-a0-first-pass.rst` | 2e122a3 |
-| core clock, top | 851 ps at SS, placed WNS -43 ps or better | -119.5 ps placed, ideal clocks (estimate) | `runs/top-a0-trial-place.rst` | e1b2c15 |
-| hold, slice | 5 ps uncertainty, FF | hold slack +9.9 ps | `runs/slice-a0-first-pass.rst` | 2e122a3 |
-| clock transition | 50 ps | 24.3 ps at TT, 35 ps worst at SS (slice) | `runs/slice-a0-first-pass.rst` | 2e122a3 |
-| data transition | 100 ps (75 ps in B0) | electrical passes (slice); 75.9 ps worst | `runs/slice-a0-first-pass.rst` | 2e122a3 |
-| core-domain skew | 120 ps across the hierarchy | 18.8 ps in the slice alone; hierarchy not run | `runs/slice-a0-first-pass.rst` | 2e122a3 |
-| hold buffers | under 7% of cell area | 3.4% (slice) | `runs/slice-a0-first-pass.rst` | 2e122a3 |
-| SLVT share | at most 25% | 0% at synthesis, both levels | `runs/slice-a0-trial-place.rst` | dec2761 |
-| slice utilization | 62% | 59.8% placed | `runs/slice-a0-trial-place.rst` | dec2761 |
-| channels | at most 12 um, plain | 11.59 um, blocked to cells and signals | `runs/top-a0-trial-place.rst` | e1b2c15 |
-| top aspect ratio | about 1.2:1 | 528.624 x 442.16 um, 1.20:1 | `runs/top-a0-trial-place.rst` | e1b2c15 |
-| static IR drop | 0.6% slice, 2.4% top | 1.71% VDD, 1.36% VSS (slice); top not run | `runs/slice-a0-first-pass.rst` | 2e122a3 |
-| throughput | 75 G elements/s | 75.206 (bench, `FIGURE peak_gelem_per_s`) | `runs/slice-a0-first-pass.rst` | 2e122a3 |
-| pull latency | 16 cycles | 14 cycles by design; checked by the bench's pull runs | `doc/specification.rst` | |
-| cells | 65,000 a slice, 70,000 top planned | 29,733 slice, 92,495 top at synthesis | `runs/top-a0-trial-place.rst` | e1b2c15 |
-
-Figures that rest on the SRAMs' typical-only views, on the slice's abstract, or on
-placement with ideal clocks are estimates.
+- The routed top misses setup by 113 ps at SS and hold by 24 ps at FF (flat timing), in the
+  response paths of the east strip and on scan links; no ECO has been run yet.
+- The top's 20 ingress SRAMs are clocked behind their flops, and the slice's SRAMs lead by
+  only 15.9 to 29.4 ps at FF, against the 30 to 40 ps of DR-9.
+- The slice's utilization is 59.4% against the 62% target.
+- The routed top's equivalence proof (see the run table); the synthesized top proves equal.
+- Not run yet: revision B0.
 
 ## Needed tools
 
@@ -76,18 +58,27 @@ placement with ideal clocks are estimates.
 
     bash .ci/run
 
-This runs `make ci-function` and `make ci-layout` side by side (`make ci` runs them one after the other): the unit tests of the reference model and of the floorplan check, the
-lock, design and bench checks of both levels, synthesis and placement of the slice and of the
-top at full size, the early sign-off and the placement, macro and grid checks of each placed
-level, the equivalence check of each placed netlist against the RTL, the floorplan check, and
-the bench's mutants.
+This runs `make ci-function` and `make ci-layout` side by side (`make ci` runs them one
+after the other). The first half runs the unit tests of the reference model and of the
+project's scripts, the lock, design, bench and coverage checks of both levels, the bench
+figures (pull latency, pull rate and throughput) and the mutant runs of both levels. The
+second half takes the slice and then the top from synthesis through placement, the clock
+trees, routing and GDS at full size, runs `signoff run --early` on each placed level and the
+placement, macro and grid checks, judges each routed level's router markers and slack
+against `signoff/pending`, proves the routed netlists against the RTL, and runs the
+floorplan check, flat timing and skew across the hierarchy, the cell mix check, the scan
+flush of both levels and the four-state reset run. A miss of one of the project's checks
+passes only where `signoff/pending` lists it, and a listed row that no longer misses fails.
+
+`make signoff` rebuilds every level from a clean checkout to GDS and runs the sign-off
+command on both levels and all of the project's checks; it runs outside CI.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; `rtl/models/` holds the SRAM macro models |
-| `tb/` | the self-checking top-level testbench and its open items (`tb/pending`) |
+| `tb/` | the self-checking top-level testbench; `tb/gate/` holds the scan flush and reset benches |
 | `model/` | the reference model, the case generator and the protocol models |
 | `tests/cases/` | test inputs written by the project (generated files name their generator) |
 | `constraints/` | SDC files by level and mode |
