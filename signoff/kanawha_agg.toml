@@ -76,6 +76,12 @@ gds = "build/flow_slice/results/asap7/agg_slice/base/6_final.gds"
 lib = { slow = "build/flow_slice/views/agg_slice_slow.lib", typical = "build/flow_slice/views/agg_slice_typical.lib", fast = "build/flow_slice/views/agg_slice_fast.lib" }
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_slice0.rst_n", "u_slice1.rst_n", "u_slice2.rst_n", "u_slice3.rst_n", "u_slice0.ring_rst_n", "u_slice1.ring_rst_n", "u_slice2.ring_rst_n", "u_slice3.ring_rst_n"]
+reason = "the raw resets pass to each slice's reset pins, behind which the slice's own two-flop reset synchronizers take them; the slice's own sign-off checks those"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 reason = "outside pins, asserted and released through the two-flop reset synchronizer of each domain"
@@ -87,8 +93,8 @@ reason = "four-phase request and acknowledge levels of the top's ring node, each
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.u_transfer.transfer_config", "u_ring_node.u_transfer.core_snapshot"]
-reason = "held still from before the request (resp. acknowledge) rises until after the other side has loaded them on the synchronized level"
+from = ["u_ring_node.u_transfer.core_snapshot"]
+reason = "the top's error counter snapshot, held still from before the acknowledge rises until after the ring side has loaded it on the synchronized level"
 
 [[inserted]]
 hold = { scan_en = 0 }

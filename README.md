@@ -45,6 +45,31 @@ Open (each stands in `signoff/pending` with its figure):
 - The routed top's equivalence proof (see the run table); the synthesized top proves equal.
 - Not run yet: revision B0.
 
+## Targets
+
+| Target | Specification | Measured | Run | Commit |
+|---|---|---|---|---|
+| core clock, slice | 851 ps at SS | setup slack +12.8 ps at sign-off, routed and extracted | `runs/slice-a0-second-pass.rst` | 25ef296 |
+| core clock, top | 851 ps at SS | -106.9 ps routed (flat timing, TNS -2,781 ps); open | `runs/top-a0-first-pass.rst` (B5) | 13f9845 |
+| placed top | WNS -43 ps or better at SS | -30.2 ps, then +8.6 ps with the second-pass slice | `runs/top-a0-east-strip.rst`, `runs/top-a0-first-pass.rst` | ead3e96, 39d8bec |
+| hold | 5 ps uncertainty at FF, repaired for B0's 10 ps | slice +13.5 ps; top -20.8 ps (flat timing); open | `runs/slice-a0-second-pass.rst`, `runs/top-a0-first-pass.rst` | 25ef296, 13f9845 |
+| clock transition | 50 ps at SS | slice 41.6 ps, top 39.2 ps at a register clock pin | the two records above | 25ef296, 39d8bec |
+| data transition | 100 ps (75 ps in B0) | slice 81.1 ps worst at SS, 5 pins over 75 ps | `runs/slice-a0-second-pass.rst` | 25ef296 |
+| core-domain skew | 120 ps across the hierarchy | 112.7 ps at SS, 89.6 ps at FF (flat timing) | `runs/top-a0-first-pass.rst` (B5) | 13f9845 |
+| SRAM clock lead (DR-9) | 30 to 40 ps ahead of the flops | slice 33.2 to 39.6 ps at SS, 15.9 to 29.5 ps at FF; the top's ingress SRAMs up to 16.1 ps behind; open | the two records above | 25ef296, 13f9845 |
+| hold buffers | under 7% of cell area | slice 2.57%, top 3.08% | the two records above | 25ef296, 13f9845 |
+| SLVT share | at most 25% | 0% at both levels | the two records above | 25ef296, 13f9845 |
+| slice utilization | 62% | 59.4% of the outline; open | `runs/slice-a0-second-pass.rst` | 25ef296 |
+| channels | at most 12 um, plain | 11.59 um, blocked to cells and signals | `runs/top-a0-east-strip.rst` | ead3e96 |
+| top aspect ratio | about 1.2:1 | 528.624 x 442.16 um, 1.20:1 | `runs/top-a0-east-strip.rst` | ead3e96 |
+| static IR drop | 0.6% slice, 2.4% top | slice 0.303% VDD, 0.284% VSS; top: see the run table | `runs/slice-a0-second-pass.rst` | 25ef296 |
+| throughput | 75 G elements/s | 75.206 (bench, `FIGURE peak_gelem_per_s`) | bench, run `test=workload` | b5d7641 |
+| pull latency and rate | 16 cycles, one pull a cycle a port | 14 cycles, 1.000 a cycle | bench, run `test=pulls` | b5d7641 |
+| cells | 65,000 a slice, 70,000 top planned | 29,693 slice, 92,495 top at synthesis | `runs/top-a0-trial-place.rst` | e1b2c15 |
+
+Figures that rest on the SRAMs' typical-only views or on placement with ideal clocks are
+estimates.
+
 ## Needed tools
 
 - `signoff`, the sign-off command, which judges every level. Only its verdict SIGNOFF PASS
