@@ -39,6 +39,16 @@ EQCHECK_JOB_ARGS_kanawha_agg = --remove-port scan_out --cut-pin agg_slice/scan_i
 EQCHECK_CLOCKS = core_clk ring_clk
 EQCHECK_CONSTANTS = scan_en=0
 
+# Prove a layout of the top in two steps, through the netlist that its flow took. Against
+# the RTL the relation search gave no answer within 900 s on the placed and routed top,
+# with its 49,053 SDFH scan flops, while the synthesized netlist proves in seconds. The
+# second step pairs the layout's registers with that netlist's by instance name and
+# proves them equal register by register from the first clock edge, which is stricter
+# than the first step's claim, so the layout inherits it.
+EQCHECK_SYNTHESIS_kanawha_agg ?= $(EQCHECK_ROOT)/build/flow_top/results/asap7/kanawha_agg/base/1_2_yosys.v
+EQCHECK_COMMON_ARGS = $(addprefix --clock ,$(EQCHECK_CLOCKS)) $(addprefix --constant ,$(EQCHECK_CONSTANTS)) \
+  --threads $(EQCHECK_THREADS) --wall $(EQCHECK_WALL) --memory $(EQCHECK_MEMORY)
+
 .PHONY: eqcheck-agg_slice eqcheck-kanawha_agg
 
 # One check: make eqcheck-LEVEL NETLIST=net.v or NETLIST=stage.odb. The checker refuses
@@ -52,7 +62,7 @@ eqcheck-$(1):
 	mkdir -p $$(EQCHECK_WORK)/$(1); \
 	work=$$$$(realpath $$(EQCHECK_WORK)/$(1)); \
 	rm -rf $$$$work/in $$$$work/reference $$$$work/netlist $$$$work/eqcheck.out $$$$work/eqcheck.log \
-	  $$$$work/report.json $$$$work/summary.txt $$$$work/difference.vcd; \
+	  $$$$work/report.json $$$$work/summary.txt $$$$work/difference.vcd $$$$work/layout; \
 	mkdir -p $$$$work/reference $$$$work/netlist; \
 	echo "eqcheck: writing the reference of $(1) from the RTL"; \
 	$$(EQCHECK_REFERENCE_EXE) ref --top $(1) $$(addprefix --lib ,$$(EQCHECK_LIBS_$(1))) $$(EQCHECK_REF_ARGS_$(1)) \
@@ -69,16 +79,34 @@ eqcheck-$(1):
 	  source=$$$$work/netlist/netlist.v;; \
 	*) source=$$$$netlist;; \
 	esac; \
-	$$(EQCHECK_JOB) --work $$$$work --top $(1) --netlist $$$$source --reference $$$$work/reference/reference.v \
-	  $$(addprefix --liberty ,$$(EQCHECK_LIBS_$(1))) $$(addprefix --clock ,$$(EQCHECK_CLOCKS)) \
-	  $$(addprefix --constant ,$$(EQCHECK_CONSTANTS)) $$(EQCHECK_JOB_ARGS_$(1)) \
-	  --threads $$(EQCHECK_THREADS) --wall $$(EQCHECK_WALL) --memory $$(EQCHECK_MEMORY); \
-	echo "eqcheck: proving $$$$netlist against the RTL of $(1) in $$$$work"; \
+	first=$$$$netlist; first_source=$$$$source; synthesis='$$(EQCHECK_SYNTHESIS_$(1))'; \
+	if [ -n "$$$$synthesis" ]; then \
+	  test -f $$$$synthesis || { echo "eqcheck: the synthesized netlist $$$$synthesis is missing"; exit 4; }; \
+	fi; \
+	if [ -n "$$$$synthesis" ] && ! cmp -s $$$$synthesis $$$$netlist; then \
+	  first=$$$$(realpath $$$$synthesis); first_source=$$$$first; \
+	  echo "eqcheck: step 1 of 2, the synthesized netlist against the RTL"; \
+	fi; \
+	$$(EQCHECK_JOB) --work $$$$work --top $(1) --netlist $$$$first_source --reference $$$$work/reference/reference.v \
+	  $$(addprefix --liberty ,$$(EQCHECK_LIBS_$(1))) $$(EQCHECK_JOB_ARGS_$(1)) $$(EQCHECK_COMMON_ARGS); \
+	echo "eqcheck: proving $$$$first against the RTL of $(1) in $$$$work"; \
 	status=0; \
 	(cd $$$$work && $$(EQCHECK_EXE) --config job.yaml > eqcheck.out 2>&1) || status=$$$$?; \
 	grep -h 'Verdict' $$$$work/eqcheck.out || tail -n 20 $$$$work/eqcheck.out; \
 	if [ $$$$status -ne 0 ]; then echo "eqcheck: $(1) FAILED with exit $$$$status (see $$$$work/eqcheck.log)"; exit $$$$status; fi; \
-	$$(EQCHECK_JOB) --work $$$$work --netlist $$$$netlist --summarize; \
+	$$(EQCHECK_JOB) --work $$$$work --netlist $$$$first --summarize; \
+	if [ "$$$$first" != "$$$$netlist" ]; then \
+	  echo "eqcheck: step 2 of 2, the layout against the synthesized netlist, register by register"; \
+	  mkdir -p $$$$work/layout; \
+	  $$(EQCHECK_JOB) --work $$$$work/layout --top $(1) --netlist $$$$source --reference $$$$first \
+	    --netlist-reference --boxes $$$$work/reference/reference.v.boxes --registers paired \
+	    $$(addprefix --liberty ,$$(EQCHECK_LIBS_$(1))) $$(EQCHECK_JOB_ARGS_$(1)) $$(EQCHECK_COMMON_ARGS); \
+	  echo "eqcheck: proving $$$$netlist against $$$$first in $$$$work/layout"; \
+	  (cd $$$$work/layout && $$(EQCHECK_EXE) --config job.yaml > eqcheck.out 2>&1) || status=$$$$?; \
+	  grep -h 'Verdict' $$$$work/layout/eqcheck.out || tail -n 20 $$$$work/layout/eqcheck.out; \
+	  if [ $$$$status -ne 0 ]; then echo "eqcheck: $(1) FAILED with exit $$$$status (see $$$$work/layout/eqcheck.log)"; exit $$$$status; fi; \
+	  $$(EQCHECK_JOB) --work $$$$work/layout --netlist $$$$netlist --summarize; \
+	fi; \
 	echo "eqcheck: $(1) PASSED"
 endef
 

@@ -107,7 +107,7 @@ def prepare(args):
     for role, source, target in (("reference", args.reference, "reference.v"), ("netlist", args.netlist, "netlist.v")):
         with open(source) as handle:
             text = handle.read()
-        if role == "netlist":
+        if role == "netlist" or args.netlist_reference:
             text = strip_ports(text, args.top, args.remove_port)
         for cell, pin in cuts:
             text = cut_pins(text, cell, pin)
@@ -116,7 +116,7 @@ def prepare(args):
         copies[role] = os.path.join("in", target)
         print(f"eqcheck_job: {source} copied to {os.path.join(inputs, target)}")
     boxes = os.path.join("in", "reference.v.boxes")
-    shutil.copyfile(args.reference + ".boxes", os.path.join(work, boxes))
+    shutil.copyfile(args.boxes or args.reference + ".boxes", os.path.join(work, boxes))
 
     # Write the job
     lines = [
@@ -126,15 +126,29 @@ def prepare(args):
         f"verilog_design1_top: '{args.top}'",
         f"verilog_design2_top: '{args.top}'",
         f"liberty_files: {quoted(args.liberty)}",
-        "mode: replace",
-        "golden_x: free",
-        "coarse_cells: true",
-        f"clock: {quoted(args.clock)}",
     ]
 
-    # Turn off the pulse guards for several clocks
+    # Pair the registers of two netlists by instance name, which the layout keeps. Against the
+    # RTL they are left free under one-way replacement, because the reference's words carry no
+    # instance names that pair and synthesis may join or drop registers. Each power-up of the
+    # netlist must then act as some power-up of the RTL.
+    if args.registers == "paired":
+        lines.append("registers: paired")
+    else:
+        lines.append("mode: replace")
+    lines.append("golden_x: free")
+
+    # Read the reference of the RTL as word cells, which is what gatesyn ref writes
+    if not args.netlist_reference:
+        lines.append("coarse_cells: true")
+    lines.append(f"clock: {quoted(args.clock)}")
+
+    # Turn off the pulse guards for several clocks. Glitches and crossings then go unchecked
+    # here and are left to the clock-domain checks of sign-off.
     if len(args.clock) > 1:
         lines.append("control_rule: off")
+
+    # Hold scan enable in function mode, which leaves the scan paths to the shift simulation
     if args.constant:
         pairs = [item.split("=") for item in args.constant]
         lines.append("constants: {" + ", ".join(f"{name}: {value}" for name, value in pairs) + "}")
@@ -186,11 +200,14 @@ def main():
     parser.add_argument("--summarize", action="store_true", help="read the report of a finished check")
     parser.add_argument("--top")
     parser.add_argument("--reference", help="reference written from the RTL, beside its .boxes file")
+    parser.add_argument("--netlist-reference", action="store_true", help="the reference is a gate netlist, cut as the netlist is")
+    parser.add_argument("--boxes", help="black boxes of the reference, if not beside it")
     parser.add_argument("--liberty", action="append", default=[])
     parser.add_argument("--clock", action="append", default=[])
     parser.add_argument("--remove-port", action="append", default=[], help="output of the top to leave out")
     parser.add_argument("--cut-pin", action="append", default=[], help="CELL/PIN left unconnected in both designs")
     parser.add_argument("--constant", action="append", default=[], help="NAME=0|1")
+    parser.add_argument("--registers", choices=["free", "paired"], default="free", help="free against the RTL, paired between netlists")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--wall", type=int, default=900, help="wall budget in seconds")
     parser.add_argument("--memory", type=int, default=16, help="memory budget in GB")
