@@ -110,7 +110,7 @@ slice-eqcheck:
 
 top-eqcheck:
 	$(MAKE) eqcheck-kanawha_agg NETLIST=$(TOP_NETLIST)
-	$(OPEN_ITEM) eqcheck_routed_kanawha_agg -- $(MAKE) eqcheck-kanawha_agg NETLIST=$(TOP_FINAL_ODB)
+	$(MAKE) eqcheck-kanawha_agg NETLIST=$(TOP_FINAL_ODB)
 
 # Hold the levels to the floorplan and scan targets
 floorplan-check:
