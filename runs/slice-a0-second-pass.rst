@@ -84,8 +84,11 @@ was the working copy that became commit b5d7641 (it already printed the pull fig
     SIGNOFF FAIL agg_slice (not signed off): 27 passed; failed: record
 
 Every check passed but ``record``, which failed only because its open row was still
-listed while the run wrote ``runs/signoff.csv``; the row was then removed. The run table
-gives the verdict of the run after it.
+listed while the run wrote ``runs/signoff.csv``. With the row removed, a second whole run
+on the same layout (commit c71aaa2's configuration) signed the slice off::
+
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS agg_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
 Weaknesses
 ----------

@@ -120,3 +120,35 @@ Not done here: setup and hold repair of the last misses by ECO, the ingress SRAM
 lead, and the routed top's equivalence proof, whose result the run table gives.
 
 .. image:: images/top-a0-first-pass.png
+
+Sign-off run
+------------
+
+A whole sign-off run of both modes (``signoff run signoff/kanawha_agg.toml -j 4``) was
+started on run B5's layout, with the bump map of the specification as the feed points of
+the static drop. The lines below are those of the checks that had ended when this record
+was written; routing, DRC, LVS, clocks, the SDC checks, mutants, levels and record were
+still running, and the run table does not yet have their verdicts::
+
+    PASS  lock, design, size, structure, placement, grid, coverage, bench, parasitics,
+          corners, power, macros, gatesim (22 of 22 items)
+    FAIL  crossings    the raw resets reach the slices' reset pins, which are no flip-flops;
+                       no configuration transfer at the top's ring node
+    FAIL  equiv        16 of 4276 macro inputs differ from the synthesised netlist:
+                       u_slice3/scan_in[0] ... (the stitched scan inputs of the slices)
+    FAIL  rtl          the same 16 pins against the RTL
+    FAIL  electrical   slew/func/SS: 484 pins over; worst rebuffer162980/A 0.2631 ns
+    FAIL  slack        setup/func/SS: -0.10815 ns, g_response[3].u_buffer.credit_return
+                       to g_ingress[3].u_credits.credits[4]; 140 of 150239 endpoints miss
+                       hold/func/FF: -0.021586 ns, scan links inside response entries;
+                       49 of 101050 endpoints miss
+    FAIL  ir           drop/VDD: 3.0297 % (at most 2.4), 21.2 mV at u_slice1
+                       drop/VSS: 3.1794 % (at most 2.4), 22.3 mV at u_slice3
+
+The crossings, equiv and rtl misses are faults of the configuration, which now names the
+slices' reset pins as a crossing of their own, drops the top's non-existent configuration
+transfer, and lists the slices' scan inputs among the ports that layout rewires; those
+three checks have not been run again. The setup miss is a new kind: the credit returned
+by a response buffer in the east strip crosses the die to the ingress credit count in the
+west strip within one cycle. The drop sits at the slices' supply pins, which the top's
+M7 straps reach only every 10.8 um. Every miss stands in ``signoff/pending``.

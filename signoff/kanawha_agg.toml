@@ -98,6 +98,6 @@ reason = "the top's error counter snapshot, held still from before the acknowled
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched by the layout flow"
+reason = "scan flops are swapped in and stitched by the layout flow, which puts the top's own flops between the scan ports and the slices' scan inputs"

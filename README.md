@@ -16,7 +16,8 @@ The specification is `doc/specification.rst`, the ports and registers are in
 
 ## Status
 
-Nothing is signed off yet: no level has a SIGNOFF PASS. The RTL is frozen at commit
+The slice (`agg_slice`) is signed off: its whole sign-off run ends in SIGNOFF PASS
+(`runs/slice-a0-second-pass.rst`). The top is not signed off. The RTL is frozen at commit
 3792c5d (see the specification, section RTL freeze); later RTL changes need a reason from
 a report, a review or a failing test.
 
@@ -27,9 +28,10 @@ Closed so far (figures from the runs named in the table below):
   the top and 29/30 and 19/20 at the slice (the five survivors are argued unobservable in
   the review table). The reference model, its directed cases and the two protocol models
   (`make model`) pass.
-- The slice through a second layout pass to GDS and its views: setup, hold, clocks,
-  electrical, routing, DRC, LVS, equivalence, crossings and static drop pass at sign-off,
-  and its 80 SRAM clock pins lead their flops by 33.2 to 39.6 ps at SS.
+- The slice through a second layout pass to GDS and its views, with SIGNOFF PASS in every
+  check, static drop 0.303% against 0.6%, and its 80 SRAM clock pins 33.2 to 39.6 ps ahead
+  of their flops at SS. `make agg_slice-handoff` collects its hand-off views (LEF, Liberty
+  by corner, netlist, SPEF, SDC, GDS and pin order).
 - The top placed within its target (+8.6 ps with ideal clocks), then clock-tree built from
   a root midway between the four slice clock pins, routed with no router marker, and
   streamed to GDS with the slices inside. The scan flush passes on both routed levels, the
