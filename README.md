@@ -46,7 +46,12 @@ Open (each stands in `signoff/pending` with its figure):
 - The top's 20 ingress SRAMs are clocked behind their flops, and the slice's SRAMs lead by
   only 15.9 to 29.4 ps at FF, against the 30 to 40 ps of DR-9.
 - The slice's utilization is 59.4% against the 62% target.
-- Not run yet: revision B0.
+- The top's whole sign-off run also fails electrical (484 pins over 100 ps at SS) and
+  static drop (3.03% and 3.18% against 2.4%, on the specification's bump map), and failed
+  crossings, equivalence and RTL on configuration faults that are mended but not yet run
+  again; its DRC, LVS, routing and clock checks had not ended when the record was written
+  (`runs/top-a0-first-pass.rst`).
+- Not run yet: the ECO that mends the last misses, and revision B0.
 
 ## Targets
 
