@@ -127,11 +127,12 @@ Sign-off run
 A whole sign-off run of both modes (``signoff run signoff/kanawha_agg.toml -j 4``) was
 started on run B5's layout, with the bump map of the specification as the feed points of
 the static drop. The lines below are those of the checks that had ended when this record
-was written; routing, DRC, LVS, clocks, the SDC checks, mutants, levels and record were
-still running, and the run table does not yet have their verdicts::
+was written; routing, DRC, levels, goals and record were still running, and have no
+verdict here::
 
     PASS  lock, design, size, structure, placement, grid, coverage, bench, parasitics,
-          corners, power, macros, gatesim (22 of 22 items)
+          corners, power, macros, gatesim (22 of 22 items), exceptions, clocks (16 of 16),
+          sdc (23 of 23), constrained (19 of 19), mutants, lvs (7 of 7)
     FAIL  crossings    the raw resets reach the slices' reset pins, which are no flip-flops;
                        no configuration transfer at the top's ring node
     FAIL  equiv        16 of 4276 macro inputs differ from the synthesised netlist:

@@ -49,7 +49,8 @@ Open (each stands in `signoff/pending` with its figure):
 - The top's whole sign-off run also fails electrical (484 pins over 100 ps at SS) and
   static drop (3.03% and 3.18% against 2.4%, on the specification's bump map), and failed
   crossings, equivalence and RTL on configuration faults that are mended but not yet run
-  again; its DRC, LVS, routing and clock checks had not ended when the record was written
+  again; its LVS, clock and SDC checks pass, and its DRC and routing checks had not ended
+  when the record was written
   (`runs/top-a0-first-pass.rst`).
 - Not run yet: the ECO that mends the last misses, and revision B0.
 
