@@ -97,7 +97,7 @@ from = ["u_ring_node.u_transfer.core_snapshot"]
 reason = "the top's error counter snapshot, held still from before the acknowledge rises until after the ring side has loaded it on the synchronized level"
 
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
+hold = { scan_en = 0, "u_slice*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched by the layout flow, which puts the top's own flops between the scan ports and the slices' scan inputs"
+reason = "scan flops are swapped in and stitched by the layout flow, which puts the top's own flops between the scan ports and the slices' scan inputs; the slices read their scan inputs only in shift, so in the functional comparison those inputs are held at 0"
