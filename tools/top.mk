@@ -55,6 +55,17 @@ kanawha_agg-synth: $(TOP_NETLIST)
 kanawha_agg-%: $(TOP_NETLIST)
 	$(TOP_FLOW) $(TOP_KEEP_SYNTH) $*
 
+# Post-route ECO of the routed top (flow/kanawha_agg/eco.tcl) as a flow variant of its
+# own, whose fill stage it writes; the stock final report and GDS merge then run on it
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/kanawha_agg/eco
+.PHONY: kanawha_agg-eco
+kanawha_agg-eco:
+	mkdir -p $(TOP_ECO_RESULTS)
+	$(TOP_FLOW) FLOW_VARIANT=eco ECO_FROM=$(TOP_RESULTS) RUN_SCRIPT=$(PROJECT_ROOT)/flow/kanawha_agg/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco run
+	test -s $(TOP_ECO_RESULTS)/6_1_fill.odb
+	$(TOP_FLOW) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+
 # DEF of the placed top, for pictures and the early sign-off
 kanawha_agg-def:
 	cd $(PROJECT_ROOT) && DEF_FROM=$(TOP_RESULTS)/3_place.odb DEF_TO=$(TOP_WORK)/kanawha_agg_placed.def \
