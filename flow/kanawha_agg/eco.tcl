@@ -1,9 +1,10 @@
-# Post-route ECO of the top: transition, setup and hold repair on the routed database
+# Post-route ECO of the top: transition and hold repair on the routed database
 #
 # Reads the routed top of the base run (ECO_FROM), with the extracted parasitics at both
-# corners, repairs what the flow's last repair left, places only the new and resized
-# cells, routes the nets that these touch again and writes the result as the fill stage of
-# this flow variant, from which the flow's final report and GDS steps run unchanged.
+# corners, repairs the transition and hold misses that the flow's last repair left,
+# places only the new and resized cells, routes the nets that these touch again and
+# writes the result as the fill stage of this flow variant, from which the flow's final
+# report and GDS steps run unchanged.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set from $::env(ECO_FROM)
@@ -61,15 +62,24 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
 remove_fillers
 global_route -start_incremental
 
-# Transitions with a quarter of each limit in hand, as at global route, for the later
-# revision, then hold against the margin of config.mk. Setup repair here resized 5,386
-# cells and added 2,605 on the first routed top, most of them in the crowded east strip,
-# whose route then did not close; it runs only where ECO_REPAIR_SETUP is 1.
-repair_design -slew_margin 25
+# Transitions over the limit, then hold against the margin of config.mk. The tree and
+# global route stages keep a quarter of each transition limit in hand for the later
+# revision; the ECO mends the nets that detailed routing's detours put over the limit
+# itself. With the quarter in hand here too, it changed 890 nets of the crowded east strip
+# and its route did not close; at no margin it changed 217, and closed (ECO_SLEW_MARGIN
+# sets another margin). Setup repair here resized 5,386 cells and added 2,605 on the
+# first routed top, most of them in the crowded east strip, whose route then did not
+# close; it runs only where ECO_REPAIR_SETUP is 1.
+set slew_margin [expr {[env_var_exists_and_non_empty ECO_SLEW_MARGIN] ? $::env(ECO_SLEW_MARGIN) : 0}]
+repair_design -slew_margin $slew_margin
 if {[env_var_equals ECO_REPAIR_SETUP 1]} {
   repair_timing_helper -setup
 }
-repair_timing_helper -hold
+
+# Hold repair mended the ends that missed within its first seven passes on a routed top
+# (106 buffers), then spent 1,226 more buffers in the east strip on ends that setup kept
+# under the margin; ten passes bound it
+repair_timing_helper -hold -max_iterations 10
 
 # Place the new and resized cells only: every other cell is locked where it stands
 set locked 0
@@ -145,13 +155,32 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-detailed_route {*}$route_args
 
-# Count the router's markers in its last report, under the key of the flow's route stage,
-# so that the route judge reads this stage as it reads the flow's
-set report [open $::env(REPORTS_DIR)/6_0_eco_drc.rpt]
-set markers [regexp -all -line {^violation type:} [read $report]]
-close $report
+# Return the router's markers in its last report, and the signal nets they name
+proc eco_markers {} {
+  set report [open $::env(REPORTS_DIR)/6_0_eco_drc.rpt]
+  set text [read $report]
+  close $report
+  set nets {}
+  foreach {all name} [regexp -all -inline {net:(\S+)} $text] {
+    dict set nets $name 1
+  }
+  list [regexp -all -line {^violation type:} $text] [dict keys $nets]
+}
+
+# Route, and while markers stay, route again from the wires as they stand: a call ends
+# where its count stops falling, and a further call goes on from there. Taking the marked
+# nets' wires out before the next call raised 3,307 markers to 8,043 on one trial.
+detailed_route {*}$route_args
+lassign [eco_markers] markers marked
+for {set retry 1} {$markers > 0 && $retry <= 3} {incr retry} {
+  puts "eco: $markers router markers; route again, call $retry"
+  detailed_route {*}$route_args
+  lassign [eco_markers] markers marked
+}
+
+# Count the router's markers under the key of the flow's route stage, so that the route
+# judge reads this stage as it reads the flow's
 set metrics [open $::env(LOG_DIR)/6_0_eco.json w]
 puts $metrics "{\"detailedroute__route__drc_errors\": $markers}"
 close $metrics
@@ -163,3 +192,6 @@ check_placement
 # Write the fill stage of this variant; its final report extracts and times the result
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/6_0_routed.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+if {$markers > 0} {
+  error "eco: the route did not close ($markers router markers); the database is written for a look"
+}

@@ -139,11 +139,13 @@ foreach box $channel_boxes {
 }
 
 # Keep the monitor's 50 x 40 um free of cells and of all wiring on M1 to M4. It stands
-# in the west half of the band, 20 um west of the die's centre, between the request crossbar
-# at the band's west end and the response crossbar in its east half.
+# in the west half of the band, its east edge 4.5 um west of the middle between the
+# slice columns, where the core clock's root stands, between the request crossbar at the
+# band's west end and the response crossbar in its east half.
 set band_x [expr {$die_ux / 2.0}]
 set band_y [expr {($south_y + $slice_height + $north_y) / 2.0}]
-set keepout [list [expr {$band_x - 70.0}] [expr {$band_y - 20.0}] [expr {$band_x - 20.0}] [expr {$band_y + 20.0}]]
+set columns_x [expr {($west_x + $east_x + $slice_width) / 2.0}]
+set keepout [list [expr {$columns_x - 54.5}] [expr {$band_y - 20.0}] [expr {$columns_x - 4.5}] [expr {$band_y + 20.0}]]
 set area [to_dbu $keepout]
 cut_rows_out $block $area
 odb::dbBlockage_create $block {*}$area

@@ -18,10 +18,11 @@ add_pdn_stripe -grid {top} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5
 # Each rail's bumps stand 30 um apart and are fed at every crossing of their rail's
 # straps in a 12 x 12 um area, so the mesh repeats every 6 um a rail, with the other
 # rail 3 um over: a bump then sits on 3 x 3 crossings of its rail. The offsets put the
-# first VDD bump, at (16.812, 18.580) um, on a crossing.
+# first VDD bump of the specification's map, centred on the die, at (7.572, 18.580) um,
+# on a crossing.
 add_pdn_stripe -grid {top} -layer {M7} -width {0.544} -spacing {0.32} -pitch {10.8} -offset {2.0}
 add_pdn_stripe -grid {top} -layer {M8} -width {1.6} -spacing {1.4} -pitch {6.0} -offset {2.500}
-add_pdn_stripe -grid {top} -layer {M9} -width {1.6} -spacing {1.4} -pitch {6.0} -offset {0.732}
+add_pdn_stripe -grid {top} -layer {M9} -width {1.6} -spacing {1.4} -pitch {6.0} -offset {3.492}
 
 # Join the layers. The M6-M7 and M8-M9 cuts get a wider pitch, since pdngen's default
 # arrays break the kit's via spacing there.
@@ -32,9 +33,13 @@ add_pdn_connect -grid {top} -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid {top} -layers {M7 M8}
 add_pdn_connect -grid {top} -layers {M8 M9} -cut_pitch {0.114}
 
-# Reach the slices' M6 supply pins from the M7 straps above them
+# Reach the slices' M6 supply pins from M7 straps at a quarter of the die's pitch above
+# them. The first routed top dropped most at the slices' pins, with M7 straps 10.8 um
+# apart there, and its top routed no signal on M7 over a slice.
 define_pdn_grid -name {slice} -voltage_domains {CORE} -macro -cells {agg_slice} -grid_over_boundary
+add_pdn_stripe -grid {slice} -layer {M7} -width {0.544} -spacing {0.32} -pitch {2.7} -offset {1.35}
 add_pdn_connect -grid {slice} -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid {slice} -layers {M7 M8}
 
 # Reach the SRAMs' M4 supply pins from the M5 straps over them
 define_pdn_grid -name {sram} -voltage_domains {CORE} -macro -cells {fakeregfile_64x64} \

@@ -6,6 +6,9 @@ source $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Bring the ingress SRAM clock pins ahead of their flops
+source [file join [file dirname [info script]] sram_clocks.tcl]
+
 # Repair transitions with a quarter of the limit in hand, for the later revision
 repair_design -slew_margin 25
 

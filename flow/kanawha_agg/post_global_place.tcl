@@ -16,3 +16,4 @@ foreach region [$block getRegions] {
 
 source $hook_dir/scan_stitch.tcl
 source $hook_dir/../common/scan_enable_tree.tcl
+source $hook_dir/credit_relays.tcl

@@ -1,0 +1,169 @@
+# Clock lead of the ingress SRAMs
+#
+# The specification has every SRAM clock pin arrive 30 to 40 ps ahead of the flops
+# around it (DR-9). The tree builder balances the ingress SRAMs' clock gates against the
+# registers, so the SRAM pins, a gate's delay further down, come after the flops (up to
+# 16 ps behind in the first routed top). Each SRAM clock gate is moved up the tree it
+# hangs on to the first branch at which it leads, and pad buffers in front of it take
+# out what the move gave over the window.
+
+set block [ord::get_db_block]
+
+# Return the mean of a clock's early and late rising arrival at a pin at the slow corner
+proc sram_lead_arrival {pin} {
+  with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+  set head "(core_clk ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "sram clocks: no arrival of core_clk at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+# Return the mean clock arrival of the flops that feed an SRAM or take its outputs
+proc sram_lead_flops {sram} {
+  set name [$sram getName]
+  set pins {}
+  foreach pin [get_fanin -to [get_pins $name/*_in*] -startpoints_only] {
+    # Ports have no cell and no clock arrival
+    if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
+    if {[string match SDFH* [get_property $cell ref_name]]} {
+      lappend pins "[get_full_name $cell]/CLK"
+    }
+  }
+  foreach pin [get_fanout -from [get_pins $name/rdata_out*] -endpoints_only] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match SDFH* [get_property $cell ref_name]]} {
+      lappend pins "[get_full_name $cell]/CLK"
+    }
+  }
+  set pins [lsort -unique $pins]
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [sram_lead_arrival [get_pins $pin]]}]
+  }
+  if {![llength $pins]} {
+    error "sram clocks: no flop around [$sram getName]"
+  }
+  expr {$sum / [llength $pins]}
+}
+
+# Find the clock gate in front of each SRAM clock pin, through the buffers that the tree
+# builder put behind it
+set sram_gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} continue
+  foreach pin {rclk wclk} {
+    set driver [[[$inst findITerm $pin] getNet] getFirstOutput]
+    while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      error "sram clocks: no clock gate in front of [$inst getName]/$pin"
+    }
+    lappend sram_gates [list [$driver getInst] $inst $pin]
+  }
+}
+if {![llength $sram_gates]} {
+  error "sram clocks: no SRAM clock pin"
+}
+
+# Move each gate that leads by less than the window's floor one level up its tree, and
+# measure again, until every gate leads by the floor
+set sram_lead_floor 31.0
+set sram_lead_ceiling 39.0
+proc sram_lead_of {entry} {
+  lassign $entry gate sram pin
+  expr {[sram_lead_flops $sram] - [sram_lead_arrival [get_pins "[$sram getName]/$pin"]]}
+}
+set before [lmap entry $sram_gates {sram_lead_of $entry}]
+set moves 0
+for {set round 1} {$round <= 6} {incr round} {
+  set moved 0
+  foreach entry $sram_gates {
+    if {[sram_lead_of $entry] >= $sram_lead_floor} continue
+    set gate [lindex $entry 0]
+    set driver [[[$gate findITerm CLK] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set net [[[$driver getInst] findITerm A] getNet]
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $net
+    incr moved
+  }
+  if {!$moved} break
+  incr moves $moved
+  estimate_parasitics -placement
+}
+
+# Put pad buffers in front of the gates that now lead by more than the window's ceiling,
+# and measure again each round. A pad that takes a gate under the floor gets a faster
+# size, and goes again if the fastest still does; a gate still over the ceiling gets a
+# second pad, up to three.
+set pad_sizes {BUFx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set pads 0
+set pads_of {}
+set settled {}
+for {set round 1} {$round <= 10} {incr round} {
+  set changes 0
+  foreach entry $sram_gates {
+    set gate [lindex $entry 0]
+    set name [$gate getName]
+    if {[dict exists $settled $name]} continue
+    set lead [sram_lead_of $entry]
+    set chain [expr {[dict exists $pads_of $name] ? [dict get $pads_of $name] : {}}]
+    if {$lead > $sram_lead_ceiling && [llength $chain] < 3} {
+      set input [$gate findITerm CLK]
+      set net [$input getNet]
+      set pad [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $pad_sizes 0]] sram_clock_pad_[incr pads]]
+      $pad setLocation {*}[$gate getLocation]
+      $pad setPlacementStatus PLACED
+      set pad_net [odb::dbNet_create $block sram_clock_pad_${pads}_out]
+      $pad_net setSigType CLOCK
+      [$pad findITerm Y] connect $pad_net
+      [$pad findITerm A] connect $net
+      $input disconnect
+      $input connect $pad_net
+      dict lappend pads_of $name $pad
+      incr changes
+    } elseif {$lead < $sram_lead_floor && [llength $chain]} {
+      set pad [lindex $chain end]
+      set size [lsearch -exact $pad_sizes [[$pad getMaster] getName]]
+      if {$size < [llength $pad_sizes] - 1} {
+        $pad swapMaster [[ord::get_db] findMaster [lindex $pad_sizes [expr {$size + 1}]]]
+      } else {
+        # Take the last pad out again and leave the gate as it was before it
+        set input [$gate findITerm CLK]
+        set net [[$pad findITerm A] getNet]
+        $input disconnect
+        $input connect $net
+        set pad_net [[$pad findITerm Y] getNet]
+        odb::dbInst_destroy $pad
+        odb::dbNet_destroy $pad_net
+        dict set pads_of $name [lrange $chain 0 end-1]
+        dict set settled $name 1
+      }
+      incr changes
+    }
+  }
+  if {!$changes} break
+  global_connect
+  estimate_parasitics -placement
+}
+set pads 0
+dict for {name chain} $pads_of {
+  incr pads [llength $chain]
+}
+
+# Report the leads
+set after {}
+foreach entry $sram_gates {
+  lassign $entry gate sram pin
+  lappend after [expr {[sram_lead_flops $sram] - [sram_lead_arrival [get_pins "[$sram getName]/$pin"]]}]
+}
+foreach entry $sram_gates after_lead $after {
+  lassign $entry gate sram pin
+  puts [format "sram clocks: %s %s %.1f ps ahead" [string map {\\ {}} [$sram getName]] $pin $after_lead]
+}
+puts [format "sram clocks: %d moves of %d SRAM clock gates up the tree and %d pad buffers; leads %.1f to %.1f ps before, %.1f to %.1f ps after, as estimated at the slow corner" \
+  $moves [llength $sram_gates] $pads [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before] \
+  [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after]]
