@@ -12,8 +12,8 @@ FLAT_WORK ?= $(PROJECT_ROOT)/build/flat
 
 # Design: the top's final netlist and parasitics, with each slice copy's
 FLAT_TOP ?= kanawha_agg
-FLAT_TOP_NETLIST ?= $(PROJECT_ROOT)/build/flow_top/results/asap7/kanawha_agg/base/6_final.v
-FLAT_TOP_SPEF ?= $(PROJECT_ROOT)/build/flow_top/results/asap7/kanawha_agg/base/6_final.spef
+FLAT_TOP_NETLIST ?= $(PROJECT_ROOT)/build/flow_top/results/asap7/kanawha_agg/eco/6_final.v
+FLAT_TOP_SPEF ?= $(PROJECT_ROOT)/build/flow_top/results/asap7/kanawha_agg/eco/6_final.spef
 FLAT_BLOCK_NETLIST ?= $(PROJECT_ROOT)/build/flow_slice/results/asap7/agg_slice/base/6_final.v
 FLAT_BLOCK_SPEF ?= $(PROJECT_ROOT)/build/flow_slice/results/asap7/agg_slice/base/6_final.spef
 FLAT_BLOCK_INSTANCES ?= u_slice0 u_slice1 u_slice2 u_slice3
