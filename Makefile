@@ -18,9 +18,10 @@ SLICE_FINAL_DEF = $(SLICE_RESULTS)/6_final.def
 SLICE_LOGS = $(SLICE_WORK)/logs/asap7/agg_slice/base
 TOP_PLACED_DEF = $(TOP_WORK)/kanawha_agg_placed.def
 TOP_PLACED_ODB = $(TOP_RESULTS)/3_place.odb
-TOP_FINAL_ODB = $(TOP_RESULTS)/6_final.odb
-TOP_FINAL_DEF = $(TOP_RESULTS)/6_final.def
+TOP_FINAL_ODB = $(TOP_ECO_RESULTS)/6_final.odb
+TOP_FINAL_DEF = $(TOP_ECO_RESULTS)/6_final.def
 TOP_LOGS = $(TOP_WORK)/logs/asap7/kanawha_agg/base
+TOP_ECO_LOGS = $(TOP_WORK)/logs/asap7/kanawha_agg/eco
 
 # A check whose miss may stand as a row of signoff/pending: make fails on an unlisted
 # miss, and on a listed row that no longer misses
@@ -39,7 +40,7 @@ help:
 	@echo "make slice-place    synthesis, floorplan and placement of agg_slice"
 	@echo "make slice-route    clock tree, routing, GDS and views of agg_slice"
 	@echo "make top-place      synthesis, floorplan and placement of kanawha_agg"
-	@echo "make top-route      clock tree, routing and GDS of kanawha_agg"
+	@echo "make top-route      clock tree, routing, ECO and GDS of kanawha_agg"
 	@echo "make own-checks     flat timing, cell mix, scan flush and reset checks of the routed levels"
 	@echo "make model          the protocol models (outside CI)"
 
@@ -73,7 +74,7 @@ slice-route:
 	$(MAKE) agg_slice-finish
 	$(MAKE) agg_slice-views
 
-# Place the top on the routed slice's views, then take it to GDS
+# Place the top on the routed slice's views, then take it through routing and its ECO to GDS
 top-place:
 	$(MAKE) kanawha_agg-synth
 	$(MAKE) kanawha_agg-place
@@ -83,6 +84,7 @@ top-route:
 	$(MAKE) kanawha_agg-cts
 	$(MAKE) kanawha_agg-route
 	$(MAKE) kanawha_agg-finish
+	$(MAKE) kanawha_agg-eco
 
 # Hold the placed levels to their constraints, taps, macros and grid
 slice-early:
@@ -102,7 +104,7 @@ slice-route-check:
 	$(PYTHON) scripts/open_items.py route agg_slice --route $(SLICE_LOGS)/5_2_route.json --report $(SLICE_LOGS)/6_report.json
 
 top-route-check:
-	$(PYTHON) scripts/open_items.py route kanawha_agg --route $(TOP_LOGS)/5_2_route.json --report $(TOP_LOGS)/6_report.json
+	$(PYTHON) scripts/open_items.py route kanawha_agg --route $(TOP_ECO_LOGS)/6_0_eco.json --report $(TOP_ECO_LOGS)/6_report.json
 
 # Prove the routed netlists equal to the RTL; the synthesized top is proved too
 slice-eqcheck:

@@ -4,10 +4,16 @@ design = "design.json"
 # The top is seven times the slice, so every tool gets three times its time-out
 patience = 3
 
+# The top's work folder and flow variant: the post-route ECO's results by default;
+# -D work=... -D variant=base judges another run's layout before its ECO
+[vars]
+work = "build/flow_top"
+variant = "eco"
+
 [files]
-synth = "build/flow_top/synth/kanawha_agg.v"
-def = "build/flow_top/results/asap7/kanawha_agg/base/6_final.def"
-gds = "build/flow_top/results/asap7/kanawha_agg/base/6_final.gds"
+synth = "$work/synth/kanawha_agg.v"
+def = "$work/results/asap7/kanawha_agg/$variant/6_final.def"
+gds = "$work/results/asap7/kanawha_agg/$variant/6_final.gds"
 
 # pipe and ring ports in the shift mode, held to their functional budgets
 [[timing.port]]
