@@ -323,6 +323,33 @@ records describe.
      - moderate
      - The top's chains keep the flops behind each clock gate together.
      - the cell mix check (``make cell-mix-check``) and the scan flush
+   * - L4
+     - A credit returned by a response buffer in the east strip reaches its
+       port's credit count at the west end of the band in one cycle, 420 to
+       520 um; repair built that wire of small buffers, 850 ps, and the
+       path missed setup by 108 ps.
+     - serious
+     - Each credit return runs on a chain of strong relays kept from repair,
+       with no RTL change (the credit loop stays at fifteen edges).
+     - the route judge and flat timing of the routed top (``make
+       top-route-check``, ``make own-checks``)
+   * - L5
+     - The east strip's middle, where the response words turn north and south
+       from the band, asked for up to 148% of the tracks that detailed routing
+       can fill, and a post-route ECO there did not close its route.
+     - serious
+     - The east strip is 20 track steps wider (87.48 um, die 1.22:1).
+     - the router count of the flow and of the ECO (``make top-route-check``)
+   * - L6
+     - The tree builder balances the ingress SRAMs' clock gates against their
+       flops, so the SRAM pins came up to 16 ps after the flops (DR-9 asks 30
+       to 40 ps ahead).
+     - moderate
+     - After the tree, each gate moves up its tree, with pad buffers, until
+       its SRAM leads; 30.3 to 45.2 ps at SS in flat timing, over the window
+       at some pins.
+     - flat timing's SRAM offset (``make own-checks``); open in
+       ``signoff/pending``
 
 Surviving mutants
 =================

@@ -865,7 +865,7 @@ Top outline
             |        |  u_slice2  (MX)  | ch |  u_slice3  (MX)  |        |
             |        |   pins face N    |    |   pins face N    |        |
    y=0      +--------+------------------+----+------------------+--------+
-           x=0     44.93           243.00  254.59           452.66   528.62
+           x=0     44.93           243.00  254.59           452.66   540.14
             south pins under the west strip: clocks, resets, ring, scan
 
 .. list-table::
@@ -877,13 +877,13 @@ Top outline
      - Measured
    * - west and east strips
      - 60 um each
-     - 44.93 um and 75.96 um
+     - 44.93 um and 87.48 um
    * - plain channel between the slices of a row
      - 12 um
      - 11.59 um
    * - width
      - 60 + 198 + 12 + 198 + 60 = 528 um, rounded to 530 um
-     - 44.928 + 198.072 + 11.592 + 198.072 + 75.96 = 528.624 um
+     - 44.928 + 198.072 + 11.592 + 198.072 + 87.48 = 540.144 um
    * - central band height
      - 130 um
      - 139.6 um
@@ -892,14 +892,15 @@ Top outline
      - 442.16 um, with a 1.08 um core margin at each edge
    * - aspect
      - 530 / 440 = 1.20
-     - 528.624 / 442.16 = 1.20
+     - 540.144 / 442.16 = 1.22
    * - slices
      - x 61 to 259 and 271 to 469 um
      - x 44.93 to 243.00 and 254.59 to 452.66 um
    * - keep-out (50 x 40 um)
      - x 160 to 210 um, y 200 to 240 um
-     - (194.3, 201.0) to (244.3, 241.0) um, its east edge 20 um west of
-       the die's centre and 4.5 um west of the band's
+     - (194.3, 201.0) to (244.3, 241.0) um, its east edge 4.5 um west of
+       the middle between the slice columns, where the clock root stands,
+       and 25.8 um west of the die's centre
    * - top cells of its own
      - about 71,000, of which 42,000 are response buffer flops
      - 92,495 at synthesis, of which 39,360 are response buffer flops
@@ -915,9 +916,13 @@ the response pins spread along the whole east edge. The 4 x 15 x 656 =
 must sit near its pins, since its output leaves only 486 ps for the wire,
 and the read multiplexer spans all fourteen entries, so each port's whole
 buffer is guided into the quarter of the east strip beside its pins. At
-60 um the strip would hold that only at 75% density, so the east strip is
-widened to 75.96 um (8,300 um2 a port) and the west strip narrowed to
-44.93 um. The west strip still holds the two SRAM columns with 16 um of
+60 um the strip would hold that only at 75% density, so the east strip was
+first widened to 75.96 um (8,300 um2 a port) and the west strip narrowed to
+44.93 um. There the strip's middle, where the response words turn north and
+south from the band, asked for up to 148% of the tracks that detailed
+routing can fill, and a post-route ECO there could not close its route, so
+the strip now has 20 more track steps, 87.48 um (9,560 um2 a port), and the
+die is 1.22:1. The west strip still holds the two SRAM columns with 16 um of
 rows between them for the ingress queues, whose cells take 1,450 um2. The top's 92,495 cells at synthesis exceed the specification's limit
 of 70,000 cells for the top's own cells, and that limit is not met yet. The
 clock, reset, ring and scan pins lie on the south edge under the west
@@ -992,14 +997,14 @@ The SRAMs count 160 x 2 + 20 x 1.5 = 350 mW. Their gated clock pins add up
 to about 380 mW at the full rate (20 clocked pins a slice and 10 a port for
 each operation, at 2 x 1.345 pJ a pin and 1.175 GHz). The logic and its
 clock tree take the rest, and their share is the least certain part of the
-figure. Over 528.6 x 442.2 um = 0.234 mm2 this is 4.3 W/mm2, or 6.8 A/mm2 on
+figure. Over 540.1 x 442.2 um = 0.239 mm2 this is 4.2 W/mm2, or 6.6 A/mm2 on
 each rail.
 
 Bump pitch
 ----------
 
 A bump of one rail feeds the square of one pitch p around it and carries
-J x p^2, 6.1 mA at 30 um. For a given grid and feed shape, the drop scales
+J x p^2, 5.9 mA at 30 um. For a given grid and feed shape, the drop scales
 with that current. Sign-off reads M9 at 0.4 ohm a square, so a bump fed at
 one point crowds its current into one strap and loses much of its budget
 next to the bump. The bump is therefore fed at every crossing of its
@@ -1008,25 +1013,27 @@ rail's M9 straps inside a 12 x 12 um feed area, the size of a bump.
 On this kit, a mesh up to M9 at 1.6 W/mm2 with each rail's bumps 50 um
 apart reads 2.7% of drop when fed at one point a bump, and 1.3% when fed on
 the straps under a 16 um pad (the sign-off command's notes, section
-closing, ASAP7 at 20,000 cells and more). Scaled to 4.3 W/mm2 (a factor of
-2.69) and to the pitch p, the area-fed figure is 1.3% x 2.69 x (p/50)^2.
+closing, ASAP7 at 20,000 cells and more). Scaled to 4.2 W/mm2 (a factor of
+2.62) and to the pitch p, the area-fed figure is 1.3% x 2.62 x (p/50)^2.
 
-* At 50 um it is 3.5%, far over the top's 2.4%.
-* At 30 um it is 1.3% x 2.69 x 0.36 = 1.25%.
+* At 50 um it is 3.4%, far over the top's 2.4%.
+* At 30 um it is 1.3% x 2.62 x 0.36 = 1.23%.
 * If half of the drop did not shrink with the pitch, 30 um would still give
-  1.3% x 2.69 x (0.5 + 0.5 x 0.36) = 2.37%, just inside 2.4%. At 35 um this
-  reading gives 2.6%.
-* Fed at one point a bump, 30 um would give 2.7% x 2.69 x 0.36 = 2.6%, over
+  1.3% x 2.62 x (0.5 + 0.5 x 0.36) = 2.32%, just inside 2.4%. At 35 um this
+  reading gives 2.5%.
+* Fed at one point a bump, 30 um would give 2.7% x 2.62 x 0.36 = 2.55%, over
   the share.
 
 The bumps of each rail therefore stand 30 um apart in both directions,
-about 17 x 14 = 238 a rail, with the other rail's bumps offset by half a
-pitch in both directions, which leaves 3 um between neighbouring feed
-areas. The M8 and M9 straps of each rail repeat every 6 um, the other
-rail's 3 um over, and the first VDD bump stands at (16.812, 18.580) um on a
-crossing, so every bump's feed area holds 3 x 3 crossings of its rail
-(2,142 feed points a rail). A mesh at the first pitch of 21.6 um left 166
-of the 238 VDD bumps with no crossing in their area. The figure is an estimate until sign-off measures the drop on the
+18 x 14 = 252 a rail, centred on the die, with the other rail's bumps offset
+by half a pitch in both directions, which leaves 3 um between neighbouring
+feed areas. The M8 and M9 straps of each rail repeat every 6 um, the other
+rail's 3 um over, and the first VDD bump stands at (7.572, 18.580) um on a
+crossing, so every bump's feed area holds 3 x 3 crossings of its rail, but
+for the bumps at the die's edge (2,226 feed points for VDD and 2,268 for
+VSS, generated by scripts/bump_map.py into the sign-off configuration). A
+mesh at the first pitch of 21.6 um left 166 of the 238 VDD bumps of the
+first, narrower die with no crossing in their area. The figure is an estimate until sign-off measures the drop on the
 sustained workload. If the measured power is higher, the pitch shrinks with
 the square root of the ratio.
 

@@ -80,3 +80,53 @@ slice abstract, are estimates too.
      - 0
      - 33,785 (cells without macros)
      - see the record
+   * - :doc:`top-a0-second-pass` (B6)
+     - kanawha_agg
+     - GDS
+     - -150.7
+     - -1,259
+     - -16.7
+     - 0 after detailed route
+     - 0
+     - not read
+     - see the record
+   * - :doc:`top-a0-second-pass` (B7)
+     - kanawha_agg
+     - global route, failed (GRT-0232)
+     - not reached
+     - not reached
+     - not reached
+     - up to 148% of the tracks in the east strip
+     - not run
+     - not read
+     - see the record
+   * - :doc:`top-a0-second-pass` (B8)
+     - kanawha_agg
+     - GDS; its ECO stopped
+     - -225.0
+     - -44,987
+     - -4.6
+     - 0 after detailed route
+     - 0
+     - not read
+     - see the record
+   * - :doc:`top-a0-second-pass` (B10)
+     - kanawha_agg
+     - GDS
+     - -90.4
+     - -581
+     - -3.0
+     - 4,712 tracks at global route, 0 after detailed route
+     - 0
+     - 33,489 (cells without macros)
+     - 3fcd51d
+   * - :doc:`top-a0-second-pass` (B10, ECO)
+     - kanawha_agg
+     - GDS after the ECO, sign-off
+     - -95.6 (flat timing -98.5)
+     - -1,958 (flat timing -1,857)
+     - -1.3
+     - 0 after the ECO's route
+     - 0
+     - 33,498 (cells without macros)
+     - 5c9421e
