@@ -336,9 +336,10 @@ def top_layout(slice_lef, stitched=True):
         layout.blockages.append((None, '', box))
         for layer in ('M1', 'M2', 'M3', 'M4', 'M5', 'M6', 'M7'):
             layout.blockages.append((layer, ' + EXCEPTPGNET', box))
-    band_x = die.x1 / 2.0
+    # As macros.tcl: the keep-out's east edge 4.5 um west of the middle between the columns
+    columns_x = (west_x + east_x + block.width) / 2.0
     band_y = (south_y + block.height + north_y) / 2.0
-    keepout = (band_x - 70.0, band_y - 20.0, band_x - 20.0, band_y + 20.0)
+    keepout = (columns_x - 54.5, band_y - 20.0, columns_x - 4.5, band_y + 20.0)
     layout.blockages.append((None, '', keepout))
     for layer in ('M1', 'M2', 'M3', 'M4'):
         layout.blockages.append((layer, '', keepout))
@@ -388,7 +389,7 @@ def top_layout(slice_lef, stitched=True):
     for index in range(40):
         layout.component('u_request_crossbar.logic_%d' % index, LOGIC_CELL, west_x + 2.0 + index * 2.0,
                          south_y + block.height + 5.0)
-        layout.component('u_response_crossbar.logic_%d' % index, LOGIC_CELL, band_x + 5.0 + index * 2.0,
+        layout.component('u_response_crossbar.logic_%d' % index, LOGIC_CELL, die.x1 / 2.0 + 5.0 + index * 2.0,
                          band_y)
 
     def place(chain):
