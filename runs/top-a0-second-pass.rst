@@ -191,6 +191,28 @@ levels checks read the slice's own whole run, which was made again first on this
 levels and drc, then power, ir and levels once the slice's run had ended. DRC, which took
 2 h 28 min on B5 (PASS: 3 of 3 items, 515,553 markers in 15 rules that stock blocks break
 too and that it does not judge), was not run on B10. Lines of the checks that had ended
-when this record was written::
+when this record was written (``build/signoff/top_b10``)::
 
-    PASS  lock, design, size, structure
+    PASS  lock, design, size, structure, placement, coverage, bench, grid, rtl,
+          gatesim (22 of 22), macros (11 of 11), crossings (6 of 6), parasitics,
+          corners (11 of 11), mutants
+    OPEN  electrical   slew/func/SS: 43 pins over; worst load_slew210503/A 0.2067 ns
+                       (at most 0.1); TT 8 pins, FF 2 pins; the same in shift
+    OPEN  slack        setup/func/SS: -0.034317 ns,
+                       u_response_crossbar.g_port[3].response_register[63] to
+                       g_response[3].u_buffer.g_entry[1].stored_word[63]; 65 of 150239
+                       endpoints miss, by 0.7567 ns in all
+                       output_setup/func/SS: -0.047714 ns, response_data[270] to
+                       resp0_data[270]; 2 of 2694 endpoints
+                       hold/func/FF and hold/shift/FF: -0.001674 ns, one scan link in
+                       g_response[2].u_buffer.g_entry[12]; 1 of 101050 endpoints
+
+Routing, LVS, clocks, SDC, constrained and exceptions had not ended. Sign-off's setup
+slack (-34.3 ps, and -47.7 ps at the outputs) is narrower than the flow's own report
+(-95.6 ps), which reads the port budgets differently; both stand in ``signoff/pending``.
+
+The slice's whole run was made again on this machine on its unchanged layout and ends
+in SIGNOFF PASS (28 checks passed; setup slack +12.8 ps, hold +13.5 ps), as in
+:doc:`slice-a0-second-pass`. The top's power, ir and levels checks run on it next
+(``--only power,ir,levels``); they had not ended when this record was written, so the
+top's drop on B10 is not yet measured.
