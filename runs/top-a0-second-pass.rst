@@ -213,6 +213,14 @@ slack (-34.3 ps, and -47.7 ps at the outputs) is narrower than the flow's own re
 
 The slice's whole run was made again on this machine on its unchanged layout and ends
 in SIGNOFF PASS (28 checks passed; setup slack +12.8 ps, hold +13.5 ps), as in
-:doc:`slice-a0-second-pass`. The top's power, ir and levels checks run on it next
-(``--only power,ir,levels``); they had not ended when this record was written, so the
-top's drop on B10 is not yet measured.
+:doc:`slice-a0-second-pass`. The top's power, ir and levels checks then ran on it
+(``--only power,ir,levels``, ``build/signoff/top_b10_ir``)::
+
+    PASS  power        4 of 4 items passed, 1316 s      power_mw=732.45
+    PASS  ir           drop/VDD 1.62% (11.4 mV), drop/VSS 1.10% (7.7 mV), at most 2.4%,
+                       on the 2,226 and 2,268 feed points of the bump map, with each
+                       slice at its own run's 160.3 mW
+    PASS  levels       1 of 1 items passed
+
+The drop of B5 (3.03% and 3.18%) is down to 1.62% and 1.10%, with the M7 straps over the
+slices four times as dense; the row left the pending list.

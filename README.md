@@ -41,6 +41,8 @@ Closed so far:
   miss; the ingress SRAM clocks lead their flops. The scan flushes of both levels, the
   four-state reset run and the equivalence proofs of the top's synthesized and final
   netlists against the RTL pass; core-clock skew across the hierarchy is 88.1 ps at SS.
+- The top's static drop on the specification's bump map: 1.62% (VDD) and 1.10% (VSS)
+  against 2.4%, with each slice at the power of its own sign-off run.
 - Sign-off checks of the top that pass: see the table in `runs/top-a0-second-pass.rst`,
   section Sign-off run on B10.
 
@@ -52,8 +54,10 @@ Open (each stands in `signoff/pending` with its figure):
 - SRAM clock lead (DR-9): 30.3 to 45.2 ps at SS, over 40 ps at some of the top's ingress
   SRAMs; the slice's SRAMs lead by only 16.1 to 29.5 ps at FF.
 - The slice's utilization is 59.4% against the 62% target.
-- The top's transition, slack and static drop checks (see the record for what was run
-  on B10 and what was not).
+- The top's sign-off slack (setup -34.3 ps, outputs -47.7 ps, hold -1.7 ps) and
+  transition checks (43 pins over 100 ps at SS); DRC was not run on B10's GDS, and its
+  routing, LVS, clock and SDC checks had not ended when these figures were written (see
+  the record).
 - Not run yet: revision B0.
 
 ## Targets
@@ -73,7 +77,7 @@ Open (each stands in `signoff/pending` with its figure):
 | slice utilization | 62% | 59.4% of the outline; open | `runs/slice-a0-second-pass.rst` | 25ef296 |
 | channels | at most 12 um, plain | 11.59 um, blocked to cells and signals | floorplan check on B10 | 5c9421e |
 | top aspect ratio | about 1.2:1 | 540.144 x 442.16 um, 1.22:1 | floorplan check on B10 | 5c9421e |
-| static IR drop | 0.6% slice, 2.4% top | slice 0.303% VDD, 0.284% VSS; top: see the record | `runs/slice-a0-second-pass.rst`, `runs/top-a0-second-pass.rst` | 25ef296 |
+| static IR drop | 0.6% slice, 2.4% top | slice 0.303% VDD, 0.284% VSS; top 1.62% VDD, 1.10% VSS (sign-off, bump map of the specification) | `runs/slice-a0-second-pass.rst`, `runs/top-a0-second-pass.rst` | 25ef296, 5c9421e |
 | throughput | 75 G elements/s | 75.206 (bench, `FIGURE peak_gelem_per_s`) | bench, run `test=workload` | b5d7641 |
 | pull latency and rate | 16 cycles, one pull a cycle a port | 14 cycles, 1.000 a cycle | bench, run `test=pulls` | b5d7641 |
 | cells | 65,000 a slice, 70,000 top planned | 29,693 slice, 92,495 top at synthesis | `runs/top-a0-trial-place.rst` | e1b2c15 |
