@@ -207,7 +207,8 @@ when this record was written (``build/signoff/top_b10``)::
                        hold/func/FF and hold/shift/FF: -0.001674 ns, one scan link in
                        g_response[2].u_buffer.g_entry[12]; 1 of 101050 endpoints
 
-Routing, LVS, clocks, SDC, constrained and exceptions had not ended. Sign-off's setup
+Later in the same run exceptions, clocks and SDC passed as well; routing, LVS and
+constrained had not ended when this record was written, so B10 has no whole-run verdict. Sign-off's setup
 slack (-34.3 ps, and -47.7 ps at the outputs) is narrower than the flow's own report
 (-95.6 ps), which reads the port budgets differently; both stand in ``signoff/pending``.
 
