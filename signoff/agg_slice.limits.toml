@@ -40,3 +40,9 @@ top_supply_layer = "M6"
 # SRAM power
 [power]
 macro_mw.fakeregfile_128x64 = 2.0
+
+# slice outline at 62% utilization: 17,671 um2 of cells, taps and SRAMs in the first full pass
+[[goal]]
+figure = "die_area_um2"
+min = 28200.0
+max = 28800.0

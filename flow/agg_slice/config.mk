@@ -27,18 +27,17 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
 #
-# Outline: the netlist has 4,270 um2 of cells, the scan flops, taps, port buffers and
-# placement repair bring them to 5,810 um2, and the clock tree and hold repair are taken to
-# add about 7% more, 6,200 um2. With the 40 SRAMs of 8.36 x 33.6 um (11,236 um2) that needs
-# (6,200 + 11,236) / 0.62 = 28,120 um2 at 62% utilization. The height takes four SRAMs a
-# column (134.4 um) and a band of 13.6 um for the boundary registers under them, and the
-# width ten columns (83.6 um) and five channels, one for each pair of columns whose pins
-# face each other. The plan's outline, a die of 198.072 x 150.12 um on the site grid with
-# a core 1.08 um inside it (28,987 um2, 3% above that need), gives channels of 22.5 um,
-# whose rows stay wider than the 14 um that taps need beside the SRAMs' 2 um halos. The
-# margin keeps the edge pins clear of the grid straps.
-export DIE_AREA = 0 0 198.072 150.12
-export CORE_AREA = 1.08 1.08 196.992 149.04
+# Outline: the first full pass placed 17,671 um2 of cells, taps and SRAMs (11,236 um2 of
+# them the 40 SRAMs of 8.36 x 33.6 um), so 62% utilization asks for 17,671 / 0.62 =
+# 28,500 um2. The height takes four SRAMs a column (134.4 um) and a band of 13.6 um for the
+# boundary registers under them, 150.12 um with the margins. The width takes ten columns
+# (83.6 um) and five channels, one for each pair of columns whose pins face each other. A
+# die of 190.08 x 150.12 um (28,535 um2, 330 steps of the top's 0.576 um track pitch) with
+# the core 1.08 um inside it gives channels of 20.736 um, a whole number of M3 and M5
+# tracks, whose rows stay wider than the 14 um that taps need beside the SRAMs' 2 um halos.
+# The margin keeps the edge pins clear of the grid straps.
+export DIE_AREA = 0 0 190.08 150.12
+export CORE_AREA = 1.08 1.08 189.0 149.04
 export MAX_ROUTING_LAYER = M6
 
 # Floorplan hooks

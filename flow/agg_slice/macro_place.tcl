@@ -18,8 +18,11 @@ set master [[lindex $srams 0] getMaster]
 set sram_width [expr {[$master getWidth] / double($dbu)}]
 set sram_height [expr {[$master getHeight] / double($dbu)}]
 
-# Share the width left by the ten columns among the five channels
+# Share the width left by the ten columns among the five channels, each a whole number of
+# M3 and M5 tracks (0.036 and 0.048 um), and leave the rest at the east edge
+set track_step 0.144
 set channel [expr {($core_urx - $core_llx - 10 * $sram_width) / 5.0}]
+set channel [expr {floor($channel / $track_step + 1e-6) * $track_step}]
 puts "macro_place: SRAM $sram_width x $sram_height um, channels $channel um wide"
 
 # Stack the banks from the north edge down, bank 0 lowest, so that the boundary registers
