@@ -49,13 +49,13 @@ EQCHECK_SYNTHESIS_kanawha_agg ?= $(EQCHECK_ROOT)/build/flow_top/results/asap7/ka
 EQCHECK_COMMON_ARGS = $(addprefix --clock ,$(EQCHECK_CLOCKS)) $(addprefix --constant ,$(EQCHECK_CONSTANTS)) \
   --threads $(EQCHECK_THREADS) --wall $(EQCHECK_WALL) --memory $(EQCHECK_MEMORY)
 
-.PHONY: eqcheck-agg_slice eqcheck-kanawha_agg
+.PHONY: equivalence-agg_slice equivalence-kanawha_agg
 
-# One check: make eqcheck-LEVEL NETLIST=net.v or NETLIST=stage.odb. The checker refuses
+# One check: make equivalence-LEVEL NETLIST=net.v or NETLIST=stage.odb. The checker refuses
 # paths through symbolic links (build/ is one), so it runs in the real folder, with its
 # inputs one folder below.
 define EQCHECK_RULE
-eqcheck-$(1):
+equivalence-$(1):
 	@test -n "$$(NETLIST)" || { echo "eqcheck: give NETLIST=netlist.v or NETLIST=layout.odb"; exit 4; }
 	@test -f "$$(NETLIST)" || { echo "eqcheck: $$(NETLIST) is missing"; exit 4; }
 	@set -e; \
