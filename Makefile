@@ -4,7 +4,7 @@
 
 include tools/tools.mk
 include tools/top.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include tools/sim.mk
 include tools/flat.mk
 -include model/model.mk
@@ -28,8 +28,8 @@ TOP_ECO_LOGS = $(TOP_WORK)/logs/asap7/kanawha_agg/eco
 OPEN_ITEM = $(PYTHON) scripts/open_items.py run
 
 .PHONY: help ci ci-function ci-layout function mutants unit-tests bench-figures \
-  slice-place slice-route slice-early slice-route-check slice-layout-check slice-eqcheck \
-  top-place top-route top-early top-route-check top-layout-check top-eqcheck top-eqcheck-synth \
+  slice-place slice-route slice-early slice-route-check slice-layout-check slice-equivalence \
+  top-place top-route top-early top-route-check top-layout-check top-equivalence top-equivalence-synth \
   floorplan-check cell-mix-check own-checks signoff
 
 help:
@@ -107,12 +107,12 @@ top-route-check:
 	$(PYTHON) scripts/open_items.py route kanawha_agg --route $(TOP_ECO_LOGS)/6_0_eco.json --report $(TOP_ECO_LOGS)/6_report.json
 
 # Prove the routed netlists equal to the RTL; the synthesized top is proved too
-slice-eqcheck:
-	$(MAKE) eqcheck-agg_slice NETLIST=$(SLICE_FINAL_ODB)
+slice-equivalence:
+	$(MAKE) equivalence-agg_slice NETLIST=$(SLICE_FINAL_ODB)
 
-top-eqcheck:
-	$(MAKE) eqcheck-kanawha_agg NETLIST=$(TOP_NETLIST)
-	$(MAKE) eqcheck-kanawha_agg NETLIST=$(TOP_FINAL_ODB)
+top-equivalence:
+	$(MAKE) equivalence-kanawha_agg NETLIST=$(TOP_NETLIST)
+	$(MAKE) equivalence-kanawha_agg NETLIST=$(TOP_FINAL_ODB)
 
 # Hold the levels to the floorplan and scan targets
 floorplan-check:
@@ -159,9 +159,9 @@ ci-layout:
 	$(MAKE) slice-place
 	$(MAKE) slice-early
 	$(MAKE) slice-route
-	$(MAKE) slice-route-check slice-layout-check slice-eqcheck
+	$(MAKE) slice-route-check slice-layout-check slice-equivalence
 	$(MAKE) top-place
 	$(MAKE) top-early
 	$(MAKE) top-route
-	$(MAKE) top-route-check top-layout-check top-eqcheck
+	$(MAKE) top-route-check top-layout-check top-equivalence
 	$(MAKE) floorplan-check own-checks
