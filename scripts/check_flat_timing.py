@@ -7,6 +7,7 @@ import re
 import sys
 
 FIGURE = re.compile(r'(\w+)=(\S+)')
+UNCERTAINTY = re.compile(r'\s*(-?\d+(?:\.\d+)?)\s+-?\d+(?:\.\d+)?\s+clock uncertainty\s*')
 
 
 class ReadError(Exception):
@@ -35,16 +36,39 @@ def number(values, name, where):
     return value
 
 
+def hold_path_uncertainties(lines):
+    """The clock uncertainty of each hold path in the timer's path reports."""
+    values = []
+    path_type = None
+    uncertainty = None
+    for line in lines + ['Startpoint: end']:
+        if line.startswith('Startpoint:'):
+            if path_type == 'min':
+                values.append(0.0 if uncertainty is None else uncertainty)
+            path_type = None
+            uncertainty = None
+        elif line.strip().startswith('Path Type:'):
+            path_type = line.split(':', 1)[1].strip()
+        else:
+            match = UNCERTAINTY.fullmatch(line)
+            if match and path_type is not None:
+                uncertainty = float(match.group(1))
+    return values
+
+
 def read_logs(paths):
-    """Collect the timer's figure lines by kind, mode and corner."""
+    """Collect the timer's figure lines by kind, mode and corner, and the uncertainty of
+    the hold paths reported in each session's log."""
     found = {}
     errors = []
+    hold_paths = {}
     for path in paths:
         try:
             with open(path, encoding='utf-8', errors='replace') as handle:
                 lines = handle.read().splitlines()
         except OSError as error:
             raise ReadError('%s: %s' % (path, error.strerror))
+        sessions = []
         for number_, line in enumerate(lines, 1):
             words = line.split()
             if not words:
@@ -61,11 +85,46 @@ def read_logs(paths):
             if key in found:
                 raise ReadError('%s:%d: a second %s line for %s %s' % (path, number_, kind, words[1], words[2]))
             found[key] = (figures(words[3:]), '%s:%d' % (path, number_))
-    return found, errors
+            if kind == 'FLAT':
+                sessions.append((words[1], words[2]))
+
+        # Path reports carry no session name, so a log may hold only one session
+        uncertainties = hold_path_uncertainties(lines)
+        if uncertainties and len(sessions) > 1:
+            raise ReadError('%s: hold paths reported in a log of %d sessions' % (path, len(sessions)))
+        if uncertainties and sessions:
+            hold_paths[sessions[0]] = (uncertainties, path)
+    return found, errors, hold_paths
 
 
-def check(found, errors, options):
+def check_b0_hold(session, hold_wns, reported, options):
+    """Judge hold against B0's uncertainty from the slack read with the constraints' own."""
+    read = options.read_hold_uncertainty_ps
+    wanted = options.b0_hold_uncertainty_ps
+    if reported is None:
+        return ['%s: no hold path reported, so the uncertainty that hold was read with is unknown' % session]
+    uncertainties, where = reported
+    other = sorted(set(value for value in uncertainties if abs(value - read) > 0.05))
+    if other:
+        print('FAIL B0 hold %s: hold paths in %s read with %s ps of uncertainty, not %.1f ps' % (
+            session, where, ', '.join('%.1f' % value for value in other), read), flush=True)
+        return ['%s: hold read with another uncertainty than %.1f ps' % (session, read)]
+
+    # The constraints give every clock one hold uncertainty, so every hold slack moves by the same step
+    slack = hold_wns - (wanted - read)
+    good = slack >= 0.0
+    print('%s B0 hold %s: hold WNS %.1f ps with %.1f ps of uncertainty, derived as the %.1f ps read with '
+          '%.1f ps less %.1f ps (limit 0.0 ps)' % (
+              'PASS' if good else 'FAIL', session, slack, wanted, hold_wns, read, wanted - read), flush=True)
+    if not good:
+        return ['%s: hold below zero with %.1f ps of uncertainty' % (session, wanted)]
+    return []
+
+
+def check(found, errors, hold_paths, options):
     misses = list(errors)
+    if options.b0_hold_corner not in options.corners:
+        misses.append('B0 hold not judged: the %s corner was not timed' % options.b0_hold_corner)
     for mode in options.modes:
         for corner in options.corners:
             session = '%s %s' % (mode, corner)
@@ -85,6 +144,8 @@ def check(found, errors, options):
                 options.setup_limit_ps, options.hold_limit_ps), flush=True)
             if not good:
                 misses.append('%s: slack below its limit' % session)
+            if corner == options.b0_hold_corner:
+                misses.extend(check_b0_hold(session, hold_wns, hold_paths.get((mode, corner)), options))
 
             if ('FLAT_INPUTS', mode, corner) not in found:
                 misses.append('%s: no record of the inputs' % session)
@@ -114,19 +175,14 @@ def check(found, errors, options):
                     number(values, 'sram_pins', where), options.skew_limit_ps), flush=True)
                 if not good:
                     misses.append('%s: core clock skew over its limit' % session)
+            # Report the SRAM clock lead only, since hold at the fast corner judges it
             if ('SRAM_OFFSET', mode, corner) not in found:
-                misses.append('%s: no SRAM clock offset' % session)
+                misses.append('%s: no SRAM clock lead' % session)
             else:
                 values, where = found[('SRAM_OFFSET', mode, corner)]
-                least = number(values, 'least_ahead_ps', where)
-                most = number(values, 'most_ahead_ps', where)
-                low, high = options.sram_ahead_ps
-                good = low <= least and most <= high
-                print('%s SRAM offset %s: %d SRAM clock pins %.1f to %.1f ps ahead of their flops (target %.0f to %.0f ps)' % (
-                    'PASS' if good else 'FAIL', session, number(values, 'pins', where), least, most, low, high),
-                    flush=True)
-                if not good:
-                    misses.append('%s: SRAM clock offset outside its target' % session)
+                print('NOTE SRAM lead %s: %d SRAM clock pins %.1f to %.1f ps ahead of their flops (reported, not judged)' % (
+                    session, number(values, 'pins', where), number(values, 'least_ahead_ps', where),
+                    number(values, 'most_ahead_ps', where)), flush=True)
     return misses
 
 
@@ -138,19 +194,26 @@ def main(arguments=None):
     parser.add_argument('--setup-limit-ps', type=float, default=0.0, help='least setup slack that passes')
     parser.add_argument('--hold-limit-ps', type=float, default=0.0, help='least hold slack that passes')
     parser.add_argument('--skew-limit-ps', type=float, default=120.0)
-    parser.add_argument('--sram-ahead-ps', type=float, nargs=2, default=[30.0, 40.0], metavar=('LEAST', 'MOST'))
-    parser.add_argument('--skew-mode', default='func', help='the mode in which skew and SRAM offset are measured')
+    parser.add_argument('--skew-mode', default='func', help='the mode in which skew and SRAM clock lead are measured')
+    parser.add_argument('--b0-hold-corner', default='fast', help='the corner at which hold is judged against B0')
+    parser.add_argument('--read-hold-uncertainty-ps', type=float, default=5.0,
+                        help='hold uncertainty of the constraints that the logs were timed with')
+    parser.add_argument('--b0-hold-uncertainty-ps', type=float,
+                        help='hold uncertainty that B0 is judged against: 10 ps across the hierarchy unless given, '
+                             'and 16 ps for a level timed alone (--blocks 0), which reads hold about 6 ps better')
     parser.add_argument('--blocks', type=int, default=4, help='block copies that must be linked')
     parser.add_argument('--allow-missing-top-spef', action='store_true',
                         help='accept a top timed without parasitics (an estimate)')
     parser.add_argument('--allow-ideal-clocks', action='store_true',
-                        help='accept a level timed before its clock tree, with skew and SRAM offset unmeasured')
+                        help='accept a level timed before its clock tree, with skew and SRAM clock lead unmeasured')
     options = parser.parse_args(arguments)
+    if options.b0_hold_uncertainty_ps is None:
+        options.b0_hold_uncertainty_ps = 10.0 if options.blocks else 16.0
 
     try:
         print('-- reading %d timing logs' % len(options.logs), flush=True)
-        found, errors = read_logs(options.logs)
-        misses = check(found, errors, options)
+        found, errors, hold_paths = read_logs(options.logs)
+        misses = check(found, errors, hold_paths, options)
     except ReadError as error:
         print('FAIL flat timing check: cannot read its inputs: %s' % error, flush=True)
         return 2

@@ -13,13 +13,25 @@ MODES = ('func', 'shift')
 CORNERS = ('slow', 'fast')
 
 
+def path_report(path_type, uncertainty, slack):
+    lines = ['Startpoint: u_a/q', 'Endpoint: u_b/d', 'Path Group: core_clk', 'Path Type: %s' % path_type, '',
+             ' Delay   Time   Description', '   0.0    0.0   clock core_clk (rise edge)']
+    if uncertainty is not None:
+        lines.append('%6.1f  500.0   clock uncertainty' % uncertainty)
+    lines += ['        500.0   data required time', '%13.1f   slack' % slack, '']
+    return lines
+
+
 def session_log(mode, corner, setup=12.0, hold=8.0, spread=60.0, ahead=(31.0, 38.0), top_spef='top.spef',
-                clocks='propagated', blocks=4, error=None, done=True):
+                clocks='propagated', blocks=4, error=None, done=True, hold_uncertainty=(5.0, 5.0)):
     lines = ['read something', 'Startpoint: a', '']
     lines.append('FLAT %s %s setup_wns_ps=%.1f setup_tns_ps=%.1f hold_wns_ps=%.1f hold_tns_ps=%.1f' % (
         mode, corner, setup, min(setup, 0.0) * 10, hold, min(hold, 0.0) * 10))
     lines.append('FLAT_INPUTS %s %s top=kanawha_agg clocks=%s top_spef=%s blocks=%d unannotated_drivers=0 cells=370000' % (
         mode, corner, clocks, top_spef, blocks))
+    lines += path_report('max', -25.0, setup)
+    for uncertainty in hold_uncertainty:
+        lines += path_report('min', uncertainty, hold)
     if mode == 'func':
         lines.append('SKEW %s %s clock=core_clk flops=69602 sram_pins=360 earliest_ps=200.0 latest_ps=%.1f '
                      'spread_ps=%.1f flop_spread_ps=40.0' % (mode, corner, 200.0 + spread, spread))
@@ -60,7 +72,7 @@ def test_negative_setup_fails(tmp_path, capsys):
 
 
 def test_negative_hold_fails_unless_a_limit_allows_it(tmp_path):
-    paths = write_logs(tmp_path, {('shift', 'fast'): {'hold': -4.0}})
+    paths = write_logs(tmp_path, {('shift', 'slow'): {'hold': -4.0}})
     assert run(paths) == 1
     assert run(paths, '--hold-limit-ps', '-5') == 0
 
@@ -71,14 +83,76 @@ def test_skew_over_limit_fails(tmp_path, capsys):
     assert 'FAIL skew func fast' in capsys.readouterr().out
 
 
-def test_sram_behind_its_flops_fails(tmp_path, capsys):
-    paths = write_logs(tmp_path, {('func', 'slow'): {'ahead': (-10.5, 33.3)}})
+def test_sram_lead_is_reported_at_both_corners_and_not_judged(tmp_path, capsys):
+    paths = write_logs(tmp_path, {('func', 'slow'): {'ahead': (30.3, 45.2)}, ('func', 'fast'): {'ahead': (-10.5, 29.5)}})
+    assert run(paths) == 0
+    output = capsys.readouterr().out
+    assert 'NOTE SRAM lead func slow: 360 SRAM clock pins 30.3 to 45.2 ps ahead of their flops (reported, not judged)' in output
+    assert 'NOTE SRAM lead func fast: 360 SRAM clock pins -10.5 to 29.5 ps' in output
+
+
+def test_missing_sram_lead_fails(tmp_path, capsys):
+    paths = write_logs(tmp_path)
+    path = tmp_path / 'func_fast.log'
+    path.write_text(''.join(line + '\n' for line in path.read_text().splitlines() if not line.startswith('SRAM_OFFSET')))
     assert run(paths) == 1
-    assert 'FAIL SRAM offset func slow' in capsys.readouterr().out
+    assert 'MISS func fast: no SRAM clock lead' in capsys.readouterr().out
 
 
-def test_sram_too_far_ahead_fails(tmp_path):
-    assert run(write_logs(tmp_path, {('func', 'fast'): {'ahead': (31.0, 44.0)}})) == 1
+def test_b0_hold_is_derived_from_the_a0_uncertainty(tmp_path, capsys):
+    assert run(write_logs(tmp_path)) == 0
+    output = capsys.readouterr().out
+    for mode in MODES:
+        assert ('PASS B0 hold %s fast: hold WNS 3.0 ps with 10.0 ps of uncertainty, derived as the 8.0 ps read '
+                'with 5.0 ps less 5.0 ps' % mode) in output
+    assert 'B0 hold func slow' not in output
+
+
+def test_b0_hold_fails_at_fast_in_each_mode(tmp_path, capsys):
+    for mode in MODES:
+        paths = write_logs(tmp_path, {(mode, 'fast'): {'hold': 4.9}})
+        assert run(paths) == 1
+        output = capsys.readouterr().out
+        assert 'FAIL B0 hold %s fast: hold WNS -0.1 ps with 10.0 ps' % mode in output
+        assert 'PASS flat %s fast' % mode in output
+
+
+def test_b0_hold_passes_at_zero(tmp_path):
+    assert run(write_logs(tmp_path, {('func', 'fast'): {'hold': 5.0}, ('shift', 'fast'): {'hold': 5.0}})) == 0
+
+
+def test_b0_hold_is_not_judged_at_slow(tmp_path):
+    assert run(write_logs(tmp_path, {('func', 'slow'): {'hold': 1.0}, ('shift', 'slow'): {'hold': 1.0}})) == 0
+
+
+def test_level_alone_is_judged_with_16_ps(tmp_path, capsys):
+    alone = {'blocks': 0}
+    paths = write_logs(tmp_path, {(mode, corner): dict(alone, hold=10.9) for mode in MODES for corner in CORNERS})
+    assert run(paths, '--blocks', '0') == 1
+    assert 'FAIL B0 hold func fast: hold WNS -0.1 ps with 16.0 ps' in capsys.readouterr().out
+    paths = write_logs(tmp_path, {(mode, corner): dict(alone, hold=11.0) for mode in MODES for corner in CORNERS})
+    assert run(paths, '--blocks', '0') == 0
+
+
+def test_b0_hold_read_with_another_uncertainty_fails(tmp_path, capsys):
+    paths = write_logs(tmp_path, {('shift', 'fast'): {'hold_uncertainty': (5.0, 10.0)}})
+    assert run(paths) == 1
+    assert 'FAIL B0 hold shift fast: hold paths' in capsys.readouterr().out
+    paths = write_logs(tmp_path, {(mode, corner): {'hold_uncertainty': (10.0,), 'hold': 2.0}
+                                  for mode in MODES for corner in CORNERS})
+    assert run(paths, '--read-hold-uncertainty-ps', '10') == 0
+
+
+def test_b0_hold_without_a_hold_path_fails(tmp_path, capsys):
+    paths = write_logs(tmp_path, {('func', 'fast'): {'hold_uncertainty': ()}})
+    assert run(paths) == 1
+    assert 'func fast: no hold path reported' in capsys.readouterr().out
+
+
+def test_b0_hold_without_the_fast_corner_fails(tmp_path, capsys):
+    paths = write_logs(tmp_path, skip=[(mode, 'fast') for mode in MODES])
+    assert check_flat_timing.main(paths + ['--corners', 'slow']) == 1
+    assert 'B0 hold not judged: the fast corner was not timed' in capsys.readouterr().out
 
 
 def test_missing_session_fails(tmp_path, capsys):
