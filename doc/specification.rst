@@ -646,16 +646,30 @@ four slice clock pins at equal distance, which puts each slice's clock pin
 at the middle of its pin edge. The skew of the core domain stays within
 120 ps across the hierarchy.
 
-The SRAM clock pins are clocked 30 to 40 ps ahead of the flip-flops around
-them, clock gate included. An SRAM input needs 50 ps of hold. A0 is
-repaired against 66 ps (50 ps, B0's 10 ps of uncertainty and 6 ps for flat
-timing), and the offset cuts this to 26 to 36 ps. A scan flip-flop and one
-buffer give about 43 ps at FF, so most of the 3,200 or so timed SRAM inputs
-of a slice need no delay cell. With the SRAMs clocked 30 ps late instead,
-they would need about 9,600 buffers (about 10% of the slice's cell area,
-against 7%). SRAM-to-flop paths gain the offset, and the SRAM-to-SRAM
-loops are unchanged. More than 40 ps would take setup time from the
-register-to-SRAM paths and from the skew budget without saving buffers.
+The clock tree aims the SRAM clock pins 30 to 40 ps ahead of the flip-flops
+around them at SS, clock gate included. An SRAM input needs 50 ps of hold.
+A0 is repaired against 66 ps (50 ps, B0's 10 ps of uncertainty and 6 ps for
+flat timing), and a lead of 30 to 40 ps would cut this to 26 to 36 ps. A scan
+flip-flop and one buffer give about 43 ps at FF, so most of the 3,200 or so
+timed SRAM inputs of a slice need no delay cell. With the SRAMs clocked
+30 ps late instead, they would need about 9,600 buffers (about 10% of the
+slice's cell area, against 7%). SRAM-to-flop paths gain the lead, and the
+SRAM-to-SRAM loops are unchanged. More than 40 ps would take setup time
+from the register-to-SRAM paths and from the skew budget without saving
+buffers.
+
+Every delay of the tree is shorter at FF, and so is the lead, so no single
+tree setting keeps the window at both corners. Flat timing of run B10 of
+the top, for example, reads 30.3 to 45.2 ps at SS and 16.1 to 29.5 ps at
+FF. The lead is therefore reported at both corners and judged at neither.
+Because it exists to meet hold at the SRAM inputs with few delay cells, the
+design is judged on these instead:
+
+* Hold slack at FF is at least 0 with B0's 10 ps of hold uncertainty, in
+  flat timing across the hierarchy in both modes. A slice timed alone must
+  meet it with 16 ps, because flat timing reads hold about 6 ps worse.
+* Setup slack at SS is at least 0.
+* Hold buffers stay under 7% of the cell area at each level.
 
 .. list-table:: Clock domain crossings
    :header-rows: 1
