@@ -34,8 +34,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(platform_dir)/lib/NLDM/fakeregfil
 # The west strip is 44.928 um wide (78 steps of 0.576 um, the common pitch of the tracks
 # on M1 to M7, so that both slice columns stand on track). It holds the two SRAM columns
 # and 16 um of rows between them for the ingress queues (1,450 um2 of cells). Two
-# 198.07 um slices with a plain channel of 11.59 um between them (the widest step of
-# that pitch under 12 um) and an east strip of 87.48 um make 540.14 um. The east strip
+# 190.08 um slices with a plain channel of 11.52 um between them (the widest step of
+# that pitch under 12 um) and an east strip of 87.48 um make 524.088 um. The east strip
 # holds the four response buffers, 4,700 um2 a port with their read multiplexers, each in
 # the quarter of the strip beside its pins (9,560 um2). At 75.96 um (8,300 um2 a port),
 # the strip's middle, where the response words turn north and south from the band, asked
@@ -44,10 +44,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(platform_dir)/lib/NLDM/fakeregfil
 # 2,600 horizontal signals on M2, M4 and M6, which have 62 tracks a micron together; with
 # 30% of them left to long wires beside the cells' own wiring and the grid, that takes
 # 139 um, so two 150.12 um slices and a band of 139.6 um fill a core of 439.8 um. A margin
-# of four rows (1.08 um) at each edge keeps the rails inside the die: 540.14 x 442.16 um,
-# 1.22:1.
-export DIE_AREA = 0 0 540.144 442.16
-export CORE_AREA = 1.08 1.08 539.064 441.08
+# of four rows (1.08 um) at each edge keeps the rails inside the die: 524.088 x 442.16 um,
+# 1.185:1.
+export DIE_AREA = 0 0 524.088 442.16
+export CORE_AREA = 1.08 1.08 523.008 441.08
 export FOOTPRINT_TCL = $(flow_dir)/pins.tcl
 export PRE_FLOORPLAN_TCL = $(project_dir)/flow/common/dont_use.tcl
 export MACRO_PLACEMENT_TCL = $(flow_dir)/macros.tcl

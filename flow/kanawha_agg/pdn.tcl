@@ -18,11 +18,12 @@ add_pdn_stripe -grid {top} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5
 # Each rail's bumps stand 30 um apart and are fed at every crossing of their rail's
 # straps in a 12 x 12 um area, so the mesh repeats every 6 um a rail, with the other
 # rail 3 um over: a bump then sits on 3 x 3 crossings of its rail. The offsets put the
-# first VDD bump of the specification's map, centred on the die, at (7.572, 18.580) um,
-# on a crossing.
+# first VDD bump of the specification's map, centred on the die, at (14.544, 18.580) um,
+# on a crossing: strap centres stand at the core's edge plus the offset, and the M9
+# offset is the bump's x less the core edge, modulo the 6 um repeat (4.464 um).
 add_pdn_stripe -grid {top} -layer {M7} -width {0.544} -spacing {0.32} -pitch {10.8} -offset {2.0}
 add_pdn_stripe -grid {top} -layer {M8} -width {1.6} -spacing {1.4} -pitch {6.0} -offset {2.500}
-add_pdn_stripe -grid {top} -layer {M9} -width {1.6} -spacing {1.4} -pitch {6.0} -offset {3.492}
+add_pdn_stripe -grid {top} -layer {M9} -width {1.6} -spacing {1.4} -pitch {6.0} -offset {4.464}
 
 # Join the layers. The M6-M7 and M8-M9 cuts get a wider pitch, since pdngen's default
 # arrays break the kit's via spacing there.
