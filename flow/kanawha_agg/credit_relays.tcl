@@ -1,12 +1,4 @@
-# Relays for the credit returns, from each port's response buffer to its credit count
-#
-# The credit of a sent response goes from the response buffer in the east strip to the
-# port's credit count at the west end of the band in one cycle, about 520 um for ports 0
-# and 3. Left to repair, that wire became a string of small buffers, 850 ps from the
-# register to the count at the slow corner, and the worst path of the top. Each return
-# gets a chain of strong relays along the east strip and the band's middle instead, kept
-# from repair. The register's scan link stays on its own output net, and the buffers
-# that timing-driven placement put on the way go, where nothing else hangs on them.
+# Credit return relays
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -32,6 +24,12 @@ foreach blockage [$block getBlockages] {
   }
 }
 
+# Give each credit return a chain of strong relays, kept from repair. The return runs
+# from the response buffer in the east strip to the port's credit count at the west end
+# of the band in one cycle, about 520 um for ports 0 and 3, and left to repair it became
+# a string of small buffers, 850 ps at the slow corner and the top's worst path. The
+# register's scan link stays on its own net, and the buffers that timing-driven placement
+# put on the way go where nothing else hangs on them.
 foreach port {0 1 2 3} {
   set register [$block findInst "g_response\\\[$port\\\].u_buffer.credit_return\$_DFF_P_"]
   if {$register eq "NULL"} {

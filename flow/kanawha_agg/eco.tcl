@@ -1,11 +1,6 @@
-# Post-route ECO of the top: transition and hold repair on the routed database
-#
-# Reads the routed top of the base run (ECO_FROM), with the extracted parasitics at both
-# corners, repairs the transition and hold misses that the flow's last repair left,
-# places only the new and resized cells, routes the nets that these touch again and
-# writes the result as the fill stage of this flow variant, from which the flow's final
-# report and GDS steps run unchanged.
+# Post-route ECO of the top
 
+# Load the base run's routed top, which ECO_FROM names
 source $::env(SCRIPTS_DIR)/load.tcl
 set from $::env(ECO_FROM)
 foreach suffix {odb sdc} {

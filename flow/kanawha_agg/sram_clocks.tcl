@@ -1,11 +1,4 @@
 # Clock lead of the ingress SRAMs
-#
-# The specification has every SRAM clock pin arrive 30 to 40 ps ahead of the flops
-# around it (DR-9). The tree builder balances the ingress SRAMs' clock gates against the
-# registers, so the SRAM pins, a gate's delay further down, come after the flops (up to
-# 16 ps behind in the first routed top). Each SRAM clock gate is moved up the tree it
-# hangs on to the first branch at which it leads, and pad buffers in front of it take
-# out what the move gave over the window.
 
 set block [ord::get_db_block]
 
@@ -69,7 +62,9 @@ if {![llength $sram_gates]} {
 }
 
 # Move each gate that leads by less than the window's floor one level up its tree, and
-# measure again, until every gate leads by the floor
+# measure again, until every gate leads by the floor. The tree builder balances the
+# gates against the registers, so without this the SRAM pins, a gate's delay further
+# down, come after the flops (up to 16 ps behind in the first routed top).
 set sram_lead_floor 31.0
 set sram_lead_ceiling 39.0
 proc sram_lead_of {entry} {
