@@ -1,7 +1,6 @@
 # Top synthesis
-#
-# gatesyn tools/top_synth.tcl OUT_DIR SLICE_LIB SOURCES..  (run from the repository root)
 
+# Read the arguments: OUT_DIR SLICE_LIB SOURCES.., from the repository root
 set out_dir [lindex $argv 0]
 set slice_lib [lindex $argv 1]
 set sources [lrange $argv 2 end]
