@@ -7,6 +7,8 @@ include tools/top.mk
 include tools/equivalence.mk
 include tools/sim.mk
 include tools/flat.mk
+include tools/handoff.mk
+include tools/eco.mk
 -include model/model.mk
 
 SIGNOFF ?= signoff
@@ -165,3 +167,34 @@ ci-layout:
 	$(MAKE) top-route
 	$(MAKE) top-route-check top-layout-check top-equivalence
 	$(MAKE) floorplan-check own-checks
+
+# Revision B0: the ECO on each routed base level, the slice's views for the top, and
+# the proof of the B0 slice against the RTL
+.PHONY: slice-b0 top-b0 slice-b0-equivalence
+slice-b0:
+	$(MAKE) agg_slice-b0
+	$(MAKE) agg_slice-b0-views
+
+top-b0:
+	$(MAKE) kanawha_agg-b0
+
+slice-b0-equivalence:
+	$(MAKE) equivalence-agg_slice NETLIST=$(ECO_SLICE_RESULTS)/6_final.odb EQCHECK_WORK=$(ECO_SLICE_WORK)/eqcheck
+
+# Hand-off views of both revisions at both levels into build/handoff/REVISION/LEVEL, each
+# with its manifest. A level whose layout is not built yet fails the target with its name.
+.PHONY: handoff pin-order
+handoff:
+	$(MAKE) -k agg_slice-handoff kanawha_agg-handoff agg_slice-b0-handoff kanawha_agg-b0-handoff
+
+# Pin order of each level into doc/pins. The top's pins are fixed at the floorplan, so its
+# placed DEF serves until the routed one exists.
+PIN_ORDER_TOP_DEF = $(if $(wildcard $(TOP_FINAL_DEF)),$(TOP_FINAL_DEF),$(TOP_PLACED_DEF))
+PIN_ORDER_SLICE_NOTE = The routed slice of revision A0. Revision B0 keeps its pins.
+PIN_ORDER_TOP_NOTE = $(if $(wildcard $(TOP_FINAL_DEF)),The routed top of revision A0 after its ECO.,The placed top of the current floorplan. Its pins are fixed at the floorplan and routing keeps them.) Revision B0 keeps its pins.
+pin-order:
+	mkdir -p doc/pins
+	$(PYTHON) scripts/pin_order.py $(SLICE_FINAL_DEF) --command 'make pin-order' --note '$(PIN_ORDER_SLICE_NOTE)' \
+	  -o doc/pins/agg_slice.pins
+	$(PYTHON) scripts/pin_order.py $(PIN_ORDER_TOP_DEF) --command 'make pin-order' --note '$(PIN_ORDER_TOP_NOTE)' \
+	  -o doc/pins/kanawha_agg.pins

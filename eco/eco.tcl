@@ -1,0 +1,200 @@
+# Revision B0 ECO on a routed level
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# Start from the routed base layout, timed with the B0 constraints
+set from $::env(ECO_FROM)
+foreach suffix {odb sdc} {
+  file copy -force $from/6_final.$suffix $::env(RESULTS_DIR)/6_0_routed.$suffix
+}
+load_design 6_0_routed.odb 6_0_routed.sdc
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+source $::env(ECO_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Read the base layout's extracted parasitics into both corners
+foreach corner {slow fast} {
+  read_spef -corner $corner $from/6_final.spef
+}
+
+# Report setup at the slow corner, hold at both, and the pins over their transition
+# limits, data pins (75 ps) apart from clock pins (50 ps)
+proc eco_report {label} {
+  foreach {corner kind check} {slow max setup slow min hold fast min hold} {
+    set path [lindex [find_timing_paths -path_delay $kind -scenes $corner -sort_by_slack] 0]
+    puts [format "eco: %s %s %s WNS %.1f ps at %s" $label $corner $check [get_property $path slack] \
+      [get_full_name [get_property $path endpoint]]]
+  }
+  puts [format "eco: %s setup TNS %.1f ps, hold TNS %.1f ps" $label \
+    [expr {[sta::total_negative_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd min] * 1e12}]]
+  with_output_to_variable text {report_check_types -max_slew -violators -digits 2}
+  set data [regexp -all -line {^\S+\s+75\.00\s} $text]
+  set clock [regexp -all -line {^\S+\s+50\.00\s} $text]
+  puts "eco: $label $data data pins over 75 ps, $clock clock pins over 50 ps"
+}
+eco_report before
+
+# Record each cell's master and place, and each net's pins
+set physical {FILLER* DECAP* TAPCELL*}
+proc is_physical {master} {
+  foreach pattern $::physical {
+    if {[string match $pattern $master]} {
+      return 1
+    }
+  }
+  return 0
+}
+set cells_before {}
+set start_cells 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[is_physical $master]} continue
+  dict set cells_before [$inst getName] [list $master {*}[$inst getLocation]]
+  incr start_cells
+}
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {
+    concat [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]
+}
+set nets_before {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set nets_before [$net getName] [net_pins $net]
+}
+puts "eco: $start_cells cells at the start, fill, decap and taps aside"
+
+# Open the global routes and free the fill sites
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+remove_fillers
+global_route -start_incremental
+
+# Repair transitions with a margin under the 75 ps limit, since wires of new and
+# resized cells are estimated here and read longer once extracted
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+eco_report "after transition repair"
+
+# Repair hold at the fast corner, keeping setup slack
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT) \
+  -verbose {*}$::env(ECO_HOLD_OPTIONS)
+eco_report "after hold repair"
+
+# Place the new and resized cells only, with every unchanged cell locked in place
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set master [[$inst getMaster] getName]
+  if {![is_physical $master]} {
+    if {![dict exists $cells_before $name]} continue
+    if {[lindex [dict get $cells_before $name] 0] ne $master} continue
+  }
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Count added, resized, moved and removed cells
+set changed {}
+set added 0
+set resized 0
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[is_physical $master]} continue
+  if {![dict exists $cells_before $name]} {
+    dict set changed $name 1
+    incr added
+    continue
+  }
+  lassign [dict get $cells_before $name] master_before x y
+  if {$master ne $master_before} {
+    dict set changed $name 1
+    incr resized
+  }
+  if {[list $x $y] ne [$inst getLocation]} {
+    dict set changed $name 1
+    incr moved
+  }
+}
+set removed 0
+dict for {name record} $cells_before {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+
+# Destroy the wires of each net whose pins changed or that reaches a changed cell
+set touched 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set redo [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    if {$redo} break
+    set redo [dict exists $changed [[$iterm getInst] getName]]
+  }
+  if {!$redo} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr touched
+}
+puts [format "eco: %d cells added (%.2f%%), %d resized, %d moved (%.2f%%), %d removed; %d nets to route again" \
+  $added [expr {100.0 * $added / $start_cells}] $resized $moved [expr {100.0 * $moved / $start_cells}] \
+  $removed $touched]
+
+# Route the touched nets between the kept wires
+global_route -end_incremental
+set drc_report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+set route_args [list -output_drc $drc_report -verbose 1]
+
+# Count the markers in the router's last report
+proc eco_markers {report} {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  regexp -all -line {^violation type:} $text
+}
+
+# Route, and route again from the wires as they stand while markers remain
+detailed_route {*}$route_args
+set markers [eco_markers $drc_report]
+for {set retry 1} {$markers > 0 && $retry <= 3} {incr retry} {
+  puts "eco: $markers router markers; routing again, call $retry"
+  detailed_route {*}$route_args
+  set markers [eco_markers $drc_report]
+}
+puts "eco: $markers router markers after the route"
+
+# Record the counts under the route stage's key for markers, so that the route
+# judge reads this stage as it reads the flow's
+set metrics [open $::env(LOG_DIR)/6_0_eco.json w]
+puts $metrics [format {{"detailedroute__route__drc_errors": %d, "eco__cells__start": %d, "eco__cells__added": %d, "eco__cells__resized": %d, "eco__cells__moved": %d, "eco__cells__removed": %d, "eco__nets__rerouted": %d}} \
+  $markers $start_cells $added $resized $moved $removed $touched]
+close $metrics
+
+# Fill and connect the supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Write the fill stage of this variant with the B0 constraints; its final report
+# extracts and times the result
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/5_route.sdc
+if {$markers > 0} {
+  error "eco: the route did not close ($markers router markers); the database is written for a look"
+}
