@@ -67,20 +67,3 @@ agg_slice-views:
 	    VIEW_RESULTS=$(SLICE_RESULTS) VIEW_DIR=$(SLICE_VIEWS) SLICE_SDC_FILE=constraints/agg_slice/views.sdc \
 	    $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) flow/agg_slice/views.tcl) || exit 1; \
 	done
-
-# First hand-off views of the routed slice, collected from the last agg_slice-finish and
-# agg_slice-views: abstract, Liberty by corner, netlist, parasitics, constraints, GDS and
-# the pin order along the edges
-SLICE_HANDOFF = $(PROJECT_ROOT)/build/handoff/agg_slice
-HANDOFF_PYTHON ?= python3
-.PHONY: agg_slice-handoff
-agg_slice-handoff:
-	mkdir -p $(SLICE_HANDOFF)
-	cp $(SLICE_VIEWS)/agg_slice.lef $(SLICE_VIEWS)/agg_slice_slow.lib $(SLICE_VIEWS)/agg_slice_typical.lib \
-	  $(SLICE_VIEWS)/agg_slice_fast.lib $(SLICE_HANDOFF)/
-	cp $(SLICE_RESULTS)/6_final.v $(SLICE_HANDOFF)/agg_slice.v
-	cp $(SLICE_RESULTS)/6_final.spef $(SLICE_HANDOFF)/agg_slice.spef
-	cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_HANDOFF)/agg_slice.sdc
-	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_HANDOFF)/agg_slice.gds
-	cd $(PROJECT_ROOT) && $(HANDOFF_PYTHON) scripts/pin_order.py $(SLICE_RESULTS)/6_final.def -o $(SLICE_HANDOFF)/agg_slice.pins
-	cd $(SLICE_HANDOFF) && sha256sum agg_slice* > SHA256SUMS
