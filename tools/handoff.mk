@@ -30,12 +30,12 @@ HANDOFF_B0_TOP ?= $(PROJECT_ROOT)/build/eco_top/results/asap7/kanawha_agg/b0
 define HANDOFF_LEVEL
 	@for input in $(3)/6_final.odb $(3)/6_final.def $(3)/6_final.v $(3)/6_final.gds \
 	    $(foreach corner,slow typical fast,$(subst CORNER,$(corner),$(6))); do \
-	  test -s $$input || { echo "handoff: FAIL $(1) $(2) cannot be built: missing $$input (make $(7))"; exit 1; }; \
+	  test -s $$input || { echo "handoff: FAIL $(1) $(2) cannot be built: missing $${input#$(PROJECT_ROOT)/} (make $(7))"; exit 1; }; \
 	done
 	rm -rf $(HANDOFF_DIR)/$(1)/$(2) $(HANDOFF_LOGS)/$(1)_$(2)
 	mkdir -p $(HANDOFF_DIR)/$(1)/$(2) $(HANDOFF_LOGS)/$(1)_$(2)
 	@echo "handoff: $(1) $(2) from $(3)"
-	for corner in slow typical fast; do \
+	@for corner in slow typical fast; do \
 	  echo "handoff: $(1) $(2) $$corner views"; \
 	  (cd $(PROJECT_ROOT) && PLATFORM_DIR=$(handoff_platform) VIEW_DESIGN=$(2) VIEW_CORNER=$$corner \
 	    VIEW_RESULTS=$(3) VIEW_DIR=$(HANDOFF_DIR)/$(1)/$(2) VIEW_SDC_FILE=$(4) \
@@ -44,7 +44,7 @@ define HANDOFF_LEVEL
 	    > $(HANDOFF_LOGS)/$(1)_$(2)/views_$$corner.log 2>&1) \
 	  || { echo "handoff: FAIL $(1) $(2) $$corner views, see $(HANDOFF_LOGS)/$(1)_$(2)/views_$$corner.log"; exit 1; }; \
 	done
-	for mode in func shift; do \
+	@for mode in func shift; do \
 	  echo "handoff: $(1) $(2) $$mode constraints"; \
 	  (cd $(PROJECT_ROOT) && PLATFORM_DIR=$(handoff_platform) VIEW_DESIGN=$(2) VIEW_MODE=$$mode \
 	    VIEW_RESULTS=$(3) VIEW_DIR=$(HANDOFF_DIR)/$(1)/$(2) VIEW_SDC_FILE=$(5)$$mode.sdc \
