@@ -76,7 +76,8 @@
       "+test=reset_traffic",
       "+test=collide",
       "+test=cases +case=special,window,nanversion,backtoback,multiport,arbiter,errors,saturation,hazards",
-      "+test=freeze"
+      "+test=freeze",
+      "+test=clock_range"
     ],
     "timescale": "1ns/1ps"
   },

@@ -111,7 +111,7 @@ module kanawha_agg_tb;
   longint updates_accepted [PORTS];
   longint responses_done [PORTS];
   bit log_accepts [PORTS];
-  longint accept_log [PORTS][$];
+  realtime accept_log [PORTS][$];
   bit capture [PORTS];
   logic [655:0] observed [PORTS][$];
   logic [655:0] last_offer [PORTS];
@@ -212,12 +212,13 @@ module kanawha_agg_tb;
   endfunction
 
   // Generate the two clocks
+  // The period is read again every cycle, because the clock range run changes it under reset.
   task automatic run_core_clock();
     int period_ps;
     int high_ps;
-    period_ps = int'(period_ns * 1000.0);
-    high_ps = period_ps / 2;
     forever begin
+      period_ps = int'(period_ns * 1000.0);
+      high_ps = period_ps / 2;
       #(high_ps * 1ps);
       core_clk = 1'b1;
       #((period_ps - high_ps) * 1ps);
@@ -409,7 +410,7 @@ module kanawha_agg_tb;
     opcode = word[319:312];
     address = word[311:280];
     accepted_total[p]++;
-    if (log_accepts[p]) accept_log[p].push_back(cycle);
+    if (log_accepts[p]) accept_log[p].push_back($realtime);
     if (!(opcode inside {OP_UPDATE, OP_PULL, OP_CLEAR})) begin
       opcode_errors[p]++;
       return;
@@ -1644,8 +1645,15 @@ module kanawha_agg_tb;
     check_counters();
   endtask
 
-  // Updates that expose which set each one used
   task automatic test_config();
+    power_up(0);
+    check_register_map();
+    $display("[%0.1f ns] config: register map checked", $realtime);
+    config_transitions();
+  endtask
+
+  // Updates that expose which set each one used
+  task automatic config_transitions();
     localparam int BLOCKS = 160;
     localparam int TRANSITIONS = 4;
     int chunk [PORTS];
@@ -1666,12 +1674,8 @@ module kanawha_agg_tb;
     int lag;
     int group;
     longint stale_expected;
-    longint flip_cycle;
+    realtime flip_time;
     bit nan_flag;
-
-    power_up(0);
-    check_register_map();
-    $display("[%0.1f ns] config: register map checked", $realtime);
 
     // Sets that differ in bound, scale and exponent
     old_set = new();
@@ -1718,8 +1722,9 @@ module kanawha_agg_tb;
     $display("[%0.1f ns] config: %0d update blocks a port queued", $realtime, BLOCKS);
 
     // Swap the sets under freeze while the stream runs
+    // The spacing follows the core period, so that every swap lands inside the stream.
     for (int t = 0; t < TRANSITIONS; t++) begin
-      #(t == 0 ? 150.0 : 500.0);
+      #((t == 0 ? 150.0 : 500.0) * period_ns / 0.851);
       queued_at[t] = $realtime;
       for (int s = 0; s < SLICES; s++) ring_write(s + 1, RA_FREEZE, 32'h1);
       for (int s = 0; s < SLICES; s++) program_set(s, (t % 2 == 0) ? new_set : old_set, 0);
@@ -1756,12 +1761,12 @@ module kanawha_agg_tb;
                               p, update, lag, delta, value_old, value_new));
           if (used_new && lag > new_set.bound) stale_expected += LANES;
           if (update > 0 && used_new != last_new) begin
-            flip_cycle = accept_log[p][b * (LANES + 1) + i];
+            flip_time = accept_log[p][b * (LANES + 1) + i];
             if (flips >= TRANSITIONS) fail($sformatf("config: port %0d switched sets more often than written", p));
-            if (real'(flip_cycle) * period_ns < queued_at[flips] - 10.0
-                || real'(flip_cycle) * period_ns > queued_at[flips] + 28.0 * ring_period_ns + config_window_ns) begin
-              fail($sformatf("config: port %0d switch %0d at cycle %0d is outside its write window",
-                             p, flips, flip_cycle));
+            if (flip_time < queued_at[flips] - 10.0
+                || flip_time > queued_at[flips] + 28.0 * ring_period_ns + config_window_ns) begin
+              fail($sformatf("config: port %0d switch %0d at %0.1f ns is outside its write window",
+                             p, flips, flip_time));
             end
             flips++;
           end
@@ -1845,7 +1850,6 @@ module kanawha_agg_tb;
     config_set settings;
     config_set defaults;
     realtime release_at;
-    int offset;
     power_up(0);
     for (int s = 0; s < SLICES; s++) probe_chunk[s] = int'({4'h0, 5'(random32()), 2'(s)});
     settings = programmed_set();
@@ -1946,23 +1950,7 @@ module kanawha_agg_tb;
     settle_counters();
     check_counters();
 
-    // Core reset in each phase of the transfer round
-    $display("[%0.1f ns] reset_config: core reset swept across the transfer round", $realtime);
-    program_all(settings);
-    wait_config_settled();
-    for (int k = 0; k < 32; k++) begin
-      @(posedge ring_clk);
-      offset = 3 * k + k % 3;
-      repeat (offset) @(posedge core_clk);
-      fork
-        pulse_core_reset(8, 0.1);
-        replace_waiting(1);
-      join
-      wait_all_ready();
-      drain();
-    end
-    settle_counters();
-    check_counters();
+    core_reset_sweep(settings);
 
     // Ring reset in each ring cycle of the transfer round
     $display("[%0.1f ns] reset_config: ring reset swept across the transfer round", $realtime);
@@ -1984,6 +1972,27 @@ module kanawha_agg_tb;
     check_counters();
 
     landing_with_ring_stopped();
+    settle_counters();
+    check_counters();
+  endtask
+
+  // Core reset in each phase of the transfer round
+  task automatic core_reset_sweep(config_set settings);
+    int offset;
+    $display("[%0.1f ns] reset_config: core reset swept across the transfer round", $realtime);
+    program_all(settings);
+    wait_config_settled();
+    for (int k = 0; k < 32; k++) begin
+      @(posedge ring_clk);
+      offset = 3 * k + k % 3;
+      repeat (offset) @(posedge core_clk);
+      fork
+        pulse_core_reset(8, 0.1);
+        replace_waiting(1);
+      join
+      wait_all_ready();
+      drain();
+    end
     settle_counters();
     check_counters();
   endtask
@@ -2928,6 +2937,48 @@ module kanawha_agg_tb;
              age_reads_checked - checked_before);
   endtask
 
+  // Core clock at each end of its range against ring_clk
+  // The fast end is 14 times ring_clk, rounded up to a whole picosecond so that it stays inside.
+  localparam real FAST_EDGE_NS = 0.715;
+  localparam real SLOW_EDGE_NS = 2.5;
+
+  // Change the core clock period while rst_n holds the core in reset
+  task automatic change_core_period(real new_period_ns);
+    $display("[%0.1f ns] clock_range: core_clk period from %0.3f ns to %0.3f ns under rst_n", $realtime,
+             period_ns, new_period_ns);
+    @(posedge core_clk);
+    #(0.1);
+    rst_n = 1'b0;
+    repeat (8) @(posedge core_clk);
+    period_ns = new_period_ns;
+    repeat (8) @(posedge core_clk);
+    #(0.1);
+    rst_n = 1'b1;
+    wait_all_ready();
+  endtask
+
+  // Run the transfer and freeze checks at the fast end from power-up, then at the slow end
+  task automatic test_clock_range();
+    config_set defaults;
+    power_up(0);
+    for (int s = 0; s < SLICES; s++) probe_chunk[s] = int'({4'h0, 5'(random32()), 2'(s)});
+    for (int step = 0; step < 2; step++) begin
+      if (step == 1) change_core_period(SLOW_EDGE_NS);
+      $display("[%0.1f ns] clock_range: core_clk at %0.2f times ring_clk", $realtime, ring_period_ns / period_ns);
+      defaults = new();
+      program_all(defaults);
+      wait_config_settled();
+      config_transitions();
+      core_reset_sweep(programmed_set());
+      freeze_after_write();
+      settle_counters();
+      check_counters();
+      snapshot_age();
+      settle_counters();
+      check_counters();
+    end
+  endtask
+
   task automatic run_test();
     real limit_ns;
     case (test_name)
@@ -2941,10 +2992,12 @@ module kanawha_agg_tb;
       "random": limit_ns = 40000.0;
       "cases": limit_ns = 200000.0;
       "freeze": limit_ns = 20000.0;
+      "clock_range": limit_ns = 120000.0;
       default: limit_ns = 1000.0;
     endcase
+    if (test_name != "clock_range") limit_ns = limit_ns * period_ns / 0.851;
     fork
-      watchdog(limit_ns * period_ns / 0.851);
+      watchdog(limit_ns);
     join_none
     case (test_name)
       "workload": test_workload();
@@ -2957,6 +3010,7 @@ module kanawha_agg_tb;
       "random": test_random();
       "cases": test_cases();
       "freeze": test_freeze();
+      "clock_range": test_clock_range();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -3053,6 +3107,7 @@ module kanawha_agg_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("trace_chunk=%d", trace_chunk)) trace_chunk = -1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.851;
+    if (test_name == "clock_range") period_ns = FAST_EDGE_NS;
     ring_period_ns = 10.0;
     config_window_ns = 22.0 * ring_period_ns;
     prng_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) * 64'h0000_0001_0000_01B3);
