@@ -14,6 +14,7 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+source $hook_dir/port_placement.tcl
 source $hook_dir/scan_stitch.tcl
 source $hook_dir/../common/scan_enable_tree.tcl
 source $hook_dir/credit_relays.tcl
