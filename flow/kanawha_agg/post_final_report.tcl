@@ -1,9 +1,55 @@
 # Final report at both corners
 
-# Read the extracted parasitics into each corner, as sign-off does, so that the fast
-# corner's hold is reported on them too
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+# Take the router's own timer settings from the make include
+if {[info exists ::env(TOP_TIMING_TCL)]} {
+  source $::env(TOP_TIMING_TCL)
+} else {
+  puts "report: TOP_TIMING_TCL is unset, so the router's timer keeps its own settings"
 }
 
-source [file join [file dirname [info script]] clock_report.tcl]
+# Extract the parasitics again with OpenROAD's extractor, which sign-off runs, from the final
+# DEF. On B10 the flow's own extraction held 8.9% more capacitance than sign-off's, and
+# read the worst register path 23 ps worse.
+set here [file dirname [info script]]
+set extractor [expr {[info exists ::env(EXTRACT_EXE)] ? $::env(EXTRACT_EXE) : "openroad"}]
+set spef $::env(RESULTS_DIR)/6_final_rcx.spef
+puts "report: extracting $spef"
+exec env EXTRACT_DEF=$::env(RESULTS_DIR)/6_final.def EXTRACT_SPEF=$spef \
+  $extractor -no_splash -no_init -threads $::env(NUM_CORES) -exit [file join $here extract.tcl] \
+  > $::env(LOG_DIR)/6_extract.log 2>@1
+
+# Read them into each corner, as sign-off does, so that the fast corner's hold is
+# reported on them too
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+
+# Time the ports against the built tree, with the output budgets as sign-off counts them
+source [file join $here output_budgets.tcl]
+read_output_budgets $::env(TOP_SDC_FILE)
+
+# Report each corner with its own output budgets
+foreach corner {slow fast} {
+  apply_output_budgets $corner
+  puts "report: $corner corner"
+  report_check_types -scenes $corner -max_delay -min_delay -format slack_only
+  foreach side {max min} {
+    set paths [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack \
+      -group_path_count 10000000 -endpoint_path_count 1 -slack_max 0]
+    set total 0.0
+    foreach path $paths {
+      set total [expr {$total + [get_property $path slack]}]
+    }
+    set worst [lindex [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack] 0]
+    puts [format "report: %s %s WNS %.2f ps at %s, TNS %.2f ps over %d endpoints" $corner \
+      [expr {$side eq "max" ? "setup" : "hold"}] [get_property $worst slack] \
+      [get_full_name [get_property $worst endpoint]] $total [llength $paths]]
+  }
+}
+
+# Give the slow corner's setup and the fast corner's hold their own budgets for the clock
+# report. Outputs then read more slack than they have at the fast corner's setup and the
+# slow corner's hold, where the lines above stand.
+apply_output_budgets slow max
+apply_output_budgets fast min
+source [file join $here clock_report.tcl]
