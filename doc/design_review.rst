@@ -443,8 +443,10 @@ Surviving mutants
 =================
 
 Sign-off's mutant runs draw 30 mutants over all modules and 20 in control
-logic at each level. After the bench's later checks, five survive, and no
-sequence at the ports can tell them from the design:
+logic at each level. With every run of the bench up to ``test=clock_range``,
+the slice's mutant run catches 29 of 30 and 19 of 20 and the top's 27 of 30
+and 20 of 20. Five survive, and no sequence at the ports can tell them
+from the design:
 
 * ``bf16_multiply.sv``, the constant -128 of the low exponent clamp made
   -96. Product exponents from -128 to -97 then clamp to -128. The
@@ -457,12 +459,37 @@ sequence at the ports can tell them from the design:
   the clock edge, so the extra clock edges cost power only.
 * ``sram_2p_64x64.sv``, the write enable of an ingress SRAM stuck at 1.
   The write clock still passes its clock gate only when the write enable
-  is 1 while scan_en is 0. With scan_en at 1 the state is undefined by the
-  specification until both resets, after which every entry is written
-  before it is read.
+  is 1 while scan_en is 0, so in func the SRAM writes exactly as before.
+  With scan_en at 1 it writes on every edge. The clocks section of the
+  Kanawha-AGG specification holds scan_en at 0 in func, leaves the ports
+  undefined while it is 1, and leaves the state, the SRAM contents
+  included, undefined until both resets. After both resets the queue reads
+  only entries that it has written since. No bench run sets scan_en to 1,
+  because nothing at the ports is defined then, and every run starts with
+  both resets at their minimum length.
 * ``ring_transfer.sv``, capture inverted on the core's holding register of
-  the configuration. The register then follows the transfer register every
-  cycle. The transfer register changes only at a round start, two to three
-  core cycles before the capture, and stays still until after the wave has
-  read the holding register for the last time, five edges after the
-  capture, at the specified ratio of the clocks.
+  the configuration. The register then loads the transfer register on
+  every edge except the capture edge, where it keeps what it loaded one
+  edge earlier. That is already the new set, because the transfer register
+  loads on the ring_clk edge that raises req and the capture comes at
+  least two core_clk edges later. The wave reads the holding register on
+  the first, second and fourth edges after the capture, the last time as
+  loaded on the third. The transfer register next changes when the ring
+  side starts a round, at least two ring_clk edges after ack falls, and ack
+  falls on the third edge after the capture at the earliest. The wave
+  therefore reads the captured set at any ratio of the clocks, and not only
+  at the specified one. A ring reset can end a round early, but no round
+  starts during its logic reset of at least seven ring_clk edges, which
+  keeps the next round start after the last read unless core_clk runs
+  below about 0.7 times ring_clk. ``test=clock_range`` runs the transfer
+  checks (set changes during back-to-back updates, a core reset in each
+  phase of the round, freeze one ring cycle after a write, and the age of
+  the counter copies) at 14 and at 4 times ring_clk, the two ends of the
+  range in the clocks section of the specification, and the mutant
+  survives it in the slice's mutant run. Probes of that run in the
+  simulator, from random start states, show the fast end: with the fast
+  period moved to 0.45 ns the first pulls return wrong sums, because the
+  guard ends before the ring clears a random req, and at 0.715 ns they
+  pass. The slow end does not show in the bench. The run still passes with
+  the slow period at 5 ns, because no check measures the length of a
+  round.

@@ -638,8 +638,48 @@ Clocks and modes
      - the ring nodes, asynchronous to core_clk
 
 The two modes are func and shift. In shift, scan_en is 1 and both clocks
-run at 100 MHz. The constraints and the sign-off configuration use exactly
-the names core_clk, ring_clk, func and shift.
+run at 100 MHz. In func, scan_en is held at 0. The ports are undefined while
+scan_en is 1, and afterwards the state of the engine, the contents of its
+SRAMs included, stays undefined until both resets have been applied. The
+constraints and the sign-off configuration use exactly the names core_clk,
+ring_clk, func and shift.
+
+The configuration transfer works with core_clk running from 4 to 14 times
+as fast as ring_clk, which is 400 MHz to 1.4 GHz at the 100 MHz ring clock.
+The layout is timed at 1.175 GHz only, so no faster core_clk is signed off,
+and at 1.175 GHz ring_clk must not fall below 84 MHz. You change the
+frequency of core_clk only while rst_n is asserted, and then hold rst_n for
+its minimum length at the new frequency.
+
+.. list-table:: Core clock range at a 100 MHz ring_clk
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - End
+     - core_clk
+     - Set by
+   * - slowest
+     - 400 MHz (2.5 ns)
+     - Each phase of a round takes at most three cycles of the clock that
+       receives it, one to be sampled and two in the synchronizer, and one
+       more when the synchronizer resolves late. The two core-side phases
+       thus take at most eight core_clk cycles even when both synchronizers
+       resolve late, which at four times ring_clk is two ring_clk cycles.
+       With the six ring_clk cycles of the two ring-side phases, a round
+       stays within the 8 ring_clk cycles that the transfer allows.
+   * - fastest
+     - 1.4 GHz (0.714 ns)
+     - The guard must outlast the ring's own reset of req when both resets
+       assert together at power-up. The ring side clears req on the fourth
+       ring_clk edge after ring_rst_n falls, or on the fifth when its
+       synchronizer resolves late, which is 50 ns at most. The core side
+       samples req for its first capture no sooner than the 73rd core_clk
+       edge after rst_n falls (eight edges of reset, three to release it, 63
+       of guard and the capture edge, less the two edges of the req
+       synchronizer). 73 core_clk cycles exceed 50 ns for periods above
+       0.685 ns, or up to 14.6 times ring_clk. The snapshot window of the
+       transfer, four ring_clk cycles against 63 core_clk cycles, would
+       allow 15.75 times.
 
 The core tree is rooted at the middle of the central band and reaches the
 four slice clock pins at equal distance, which puts each slice's clock pin
