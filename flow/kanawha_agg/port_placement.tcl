@@ -122,6 +122,21 @@ proc port_private_cone {register} {
   list $logic [lmap name [lsort -dictionary $sources] { dict get $cone $name }]
 }
 
+# Return the gate that drives a register's D pin, the first of its private logic, with
+# the private gates that drive it
+proc port_last_gates {logic} {
+  if {![llength $logic]} { return {} }
+  set last [lindex $logic 0]
+  set gates [list $last]
+  foreach iterm [port_pins $last Input] {
+    set driver [port_driver [$iterm getNet]]
+    if {$driver ne "" && [$driver getInst] in $logic && [$driver getInst] ni $gates} {
+      lappend gates [$driver getInst]
+    }
+  }
+  return $gates
+}
+
 # Return the mean and the largest Manhattan distance from registers to their pins, in um
 proc port_distances {pairs} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -148,7 +163,6 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set strip_lx [$core xMax]
 set strip_ux 0
-set west_lx [$core xMax]
 set rows_ly [$core yMax]
 set rows_uy 0
 foreach row [$block getRows] {
@@ -157,20 +171,21 @@ foreach row [$block getRows] {
     set strip_lx [expr {min($strip_lx, [$box xMin])}]
     set strip_ux [expr {max($strip_ux, [$box xMax])}]
   }
-  set west_lx [expr {min($west_lx, [$box xMin])}]
   set rows_ly [expr {min($rows_ly, [$box yMin])}]
   set rows_uy [expr {max($rows_uy, [$box yMax])}]
 }
 set last_row [expr {($rows_uy - $rows_ly) / $row_height - 1}]
 if {$strip_ux <= $strip_lx} { error "port placement: no rows east of the slices" }
 
-# Gather each response output's register and chain, the gate that drives its D pin, and
-# the rest of its read logic with the entries behind it, by the row of its pin. The
-# request ready registers stay where global placement puts them: their D path comes
-# from the crossbar's grant through the held count, and missed setup with the register at
-# the pin.
+# Gather each response output's register and chain, the gates that end its read logic,
+# and the rest of that logic with the entries behind it, by the row of its pin. The gates
+# at the end take the late load enable from resp_ready, so they stand by the register.
+#
+# The request registers stay where global placement puts them, about 10 um from their
+# pins, and are only reported. Packed at the west edge, the input registers missed setup
+# after routing, behind the hold buffers of their inputs, and the ready registers missed
+# it on their D path from the crossbar's grant through the held count.
 set east_bits {}
-set west_bits [dict create]
 set east_pairs {}
 set west_pairs {}
 foreach term [$block getBTerms] {
@@ -181,15 +196,14 @@ foreach term [$block getBTerms] {
     if {![llength $found]} continue
     lassign $found register chain
     lassign [port_private_cone $register] logic sources
-    set output [list {*}$chain $register {*}[lrange $logic 0 0]]
-    lappend east_bits [list $pin_row $output [concat [lrange $logic 1 end] $sources]]
+    set output [list {*}$chain $register {*}[port_last_gates $logic]]
+    set cells [concat [lmap inst $logic { expr {$inst in $output ? [continue] : $inst} }] $sources]
+    lappend east_bits [list $pin_row $output $cells]
     lappend east_pairs [list $register $term]
   } elseif {[string match req* $name] && [$term getIoType] eq "INPUT"} {
     set found [port_input_chain $term]
     if {![llength $found]} continue
-    lassign $found register chain
-    dict lappend west_bits [expr {int($pin_row)}] [list {*}$chain $register]
-    lappend west_pairs [list $register $term]
+    lappend west_pairs [list [lindex $found 0] $term]
   }
 }
 if {[llength $east_pairs] == 0 || [llength $west_pairs] == 0} {
@@ -197,7 +211,7 @@ if {[llength $east_pairs] == 0 || [llength $west_pairs] == 0} {
 }
 
 # Size the slots. Each output register stands at the east edge in the row of its pin,
-# with its chain and its D gate, up to two to a row. The other cells of a bit form a
+# with its chain and its last gates, up to two to a row. The other cells of a bit form a
 # block of the tile's rows west of them, the blocks of a tile side by side in pin
 # order. Slots take the width of nine bits in ten; a wider bit runs on for
 # legalization to settle.
@@ -207,7 +221,7 @@ proc port_typical {values} {
 set row_bits [dict create]
 set tile_bits [dict create]
 foreach bit $east_bits {
-  lassign $bit pin_row output block
+  lassign $bit pin_row output cells
   dict incr row_bits [expr {int($pin_row)}]
   dict incr tile_bits [expr {int($pin_row) / $tile_rows}]
 }
@@ -230,13 +244,12 @@ proc port_snap {x origin step} {
   expr {$origin + (($x - $origin) / $step) * $step}
 }
 
-# Place a run of cells from x, abutted westwards or eastwards, on one row
-proc port_place_run {insts x y step} {
+# Place a run of cells on one row, abutted westwards from x
+proc port_place_run {insts x y} {
   foreach inst $insts {
-    set width [[$inst getMaster] getWidth]
-    $inst setLocation [expr {$step < 0 ? $x - $width : $x}] $y
+    set x [expr {$x - [[$inst getMaster] getWidth]}]
+    $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    set x [expr {$step < 0 ? $x - $width : $x + $width}]
   }
 }
 
@@ -245,12 +258,12 @@ set moved {}
 set row_used [dict create]
 set tile_used [dict create]
 foreach bit [lsort -real -decreasing -index 0 $east_bits] {
-  lassign $bit pin_row output block
+  lassign $bit pin_row output cells
   set row [expr {int($pin_row)}]
   set y [expr {$rows_ly + $row * $row_height}]
   set index [expr {[dict exists $row_used $row] ? [dict get $row_used $row] : 0}]
   dict set row_used $row [expr {$index + 1}]
-  port_place_run $output [port_snap [expr {$strip_ux - $index * $output_slot}] $strip_lx $site_width] $y -1
+  port_place_run $output [port_snap [expr {$strip_ux - $index * $output_slot}] $strip_lx $site_width] $y
 
   # Fill the tile's rows from the top with the block's cells, right-aligned
   set tile [expr {$row / $tile_rows}]
@@ -258,31 +271,21 @@ foreach bit [lsort -real -decreasing -index 0 $east_bits] {
   set index [expr {[dict exists $tile_used $tile] ? [dict get $tile_used $tile] : 0}]
   dict set tile_used $tile [expr {$index + 1}]
   set block_x [port_snap [expr {$strip_ux - $per_row * $output_slot - $index * $block_slot}] $strip_lx $site_width]
-  set share [expr {[port_widths $block] / double($tile_rows)}]
+  set share [expr {[port_widths $cells] / double($tile_rows)}]
   set line 0
   set run {}
-  foreach inst $block {
+  foreach inst $cells {
     lappend run $inst
     if {[port_widths $run] >= $share && $line < $tile_rows - 1} {
-      port_place_run $run $block_x [expr {$rows_ly + ($top_row - $line) * $row_height}] -1
+      port_place_run $run $block_x [expr {$rows_ly + ($top_row - $line) * $row_height}]
       set run {}
       incr line
     }
   }
-  port_place_run $run $block_x [expr {$rows_ly + ($top_row - $line) * $row_height}] -1
-  lappend moved {*}$output {*}$block
+  port_place_run $run $block_x [expr {$rows_ly + ($top_row - $line) * $row_height}]
+  lappend moved {*}$output {*}$cells
 }
-
-# Place the request registers at the west edge, each behind its chain
-dict for {row runs} $west_bits {
-  set x $west_lx
-  foreach run $runs {
-    port_place_run $run $x [expr {$rows_ly + $row * $row_height}] 1
-    set x [expr {$x + [port_widths $run]}]
-    lappend moved {*}$run
-  }
-}
-puts "port placement: [llength $moved] cells placed by their pins"
+puts "port placement: [llength $moved] cells of the response bits placed by their pins"
 
 # Hold the placed cells while the others settle around them, then free and legalize all
 foreach inst $moved { $inst setPlacementStatus FIRM }
