@@ -97,10 +97,11 @@ The pin order of each level is committed in ``doc/pins/kanawha_agg.pins`` and
 its direction, its layer and the middle of its shape in um. The pins run
 counterclockwise from the southwest corner: west to east along the south
 edge, south to north along the east edge and north to south along the west
-edge. The top's file is written from the placed DEF of the current
-floorplan, since the pins are fixed at the floorplan and routing keeps them.
-The hand-off folder of each revision holds its own copy, written from its
-routed DEF.
+edge. Both files are written from the routed DEF of revision A0. Before the
+top is routed, ``make pin-order`` takes the top's placed DEF instead, which
+gives the same order because the pins are fixed at the floorplan. The
+hand-off folder of each revision holds its own copy, written from its routed
+DEF.
 
 .. list-table:: kanawha_agg pins along each edge
    :header-rows: 1
@@ -330,10 +331,13 @@ top of the input delay, so each figure reads the top's part a few ps high.
 The table also gives the worst flat-timing slack of each group, which shows
 whether the slice's shorter paths make up for a top's part above the budget.
 
-The table was generated from run B10 of the top after its ECO, with the
-second-pass slice that it was built on, because the current layouts have no
-flat timing yet. You generate it again from the current layouts with
-``make slice-budget`` once the top has been routed through its ECO.
+The table was generated from the routed top of the current floorplan after
+its ECO, with the slice that it was built on. There the top takes more than
+the slice's constraints give before every operation input and after every
+pull output and slice_ready, and only the scan pins stay inside their
+budgets. Every group still keeps positive flat slack, because the slice's own
+paths are shorter than its share. You generate the table again with
+``make slice-budget`` after each new layout of either level.
 
 
 Rebuilding the views
