@@ -41,6 +41,9 @@ TOP_KEEP_SYNTH = -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 # laypnr's tree builder spends skew on timing unless its own -max_skew bounds it
 export TOP_CTS_OPTIONS = -max_skew 30
 
+# laypnr's timer settings that make the repairs and the final report time as sign-off does
+export TOP_TIMING_TCL = $(PROJECT_ROOT)/tools/top_timing.tcl
+
 .PHONY: kanawha_agg-netlist kanawha_agg-synth kanawha_agg-def kanawha_agg-image
 kanawha_agg-netlist: $(TOP_NETLIST)
 
