@@ -1018,9 +1018,15 @@ needs 40 + (2,000 - 312) / 25.2 = 107 um. The band is 139.6 um, which
 leaves about 23% of the tracks for repair detours and for B0.
 
 The keep-out holds no cells and no M1 to M4 wires. Nets cross it on M5 to
-M7 without buffers, so repair treats it, like the SRAMs, as an obstacle
-that a wire may pass over only where its unbuffered run meets the
-transition limit. Such length-restricted trees over blockages are treated
+M7 without buffers, so repair after global route
+(``flow/kanawha_agg/blockage_repair.tcl``) treats it, like the SRAMs and
+the slices, as an obstacle that a wire may pass over only where its
+unbuffered run meets the transition limit. For the 75 ps of B0, with the
+strongest buffer driving, such a run may be at most 98 um on M5, 118 um
+on M6 and 128 um on M7, so no top net may cross a slice, whose 150 um
+exceed the M7 limit. A net over its limit gets a buffer just outside the
+blockage's edge nearest its driver, or a stronger driver at that edge.
+Such length-restricted trees over blockages are treated
 in On the construction of rectilinear Steiner minimum trees among
 obstacles (section ObSteiner with slew constraints), and routing with
 preferred directions around obstacles in Robust and Effective Routing with

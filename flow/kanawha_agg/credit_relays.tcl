@@ -46,7 +46,10 @@ foreach port {0 1 2 3} {
   while {[llength $pending]} {
     set pending [lassign $pending net]
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} continue
+      # Leave scan links where they are, a slice's scan input included, since the
+      # chains are stitched by place and one may run from this register into a slice
+      set pin_name [[$iterm getMTerm] getName]
+      if {![$iterm isInputSignal] || $pin_name eq "SI" || [string match scan_in* $pin_name]} continue
       set inst [$iterm getInst]
       if {[string match BUF* [[$inst getMaster] getName]]} {
         lappend buffers $inst

@@ -10,15 +10,29 @@ file copy -force $from/5_route.sdc $::env(RESULTS_DIR)/5_route.sdc
 load_design 6_0_routed.odb 6_0_routed.sdc
 
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-source $::env(TOP_SDC_FILE)
-set_propagated_clock [all_clocks]
-source [file join [file dirname [info script]] final_report.tcl]
-
-# Time on the base run's extracted parasitics at both corners
-foreach corner {slow fast} {
-  read_spef -corner $corner $from/6_final.spef
+set here [file dirname [info script]]
+source [file join $here final_report.tcl]
+if {[info exists ::env(TOP_TIMING_TCL)]} {
+  source $::env(TOP_TIMING_TCL)
 }
+
+# Time on the parasitics that the base run's final report extracted as sign-off does, at
+# both corners, so that the repair works toward sign-off's figures
+set spef $from/6_final_rcx.spef
+if {![file exists $spef]} {
+  error "eco: $spef is missing; the base run's final report writes it"
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+
+# Read the SDC with the tree built, and set the output budgets as sign-off counts them:
+# setup from the slow corner's late arrival at their reference pin, hold from the fast
+# corner's early one
+source [file join $here output_budgets.tcl]
+read_output_budgets $::env(TOP_SDC_FILE)
+apply_output_budgets slow max
+apply_output_budgets fast min
 proc eco_report {label} {
   foreach {corner kind} {slow max fast min} {
     puts [format "eco: %s %s %s WNS %.1f ps, TNS %.1f ps" $label $corner \
@@ -64,10 +78,12 @@ global_route -start_incremental
 # and its route did not close; at no margin it changed 217, and closed (ECO_SLEW_MARGIN
 # sets another margin). Setup repair here resized 5,386 cells and added 2,605 on the
 # first routed top, most of them in the crowded east strip, whose route then did not
-# close; it runs only where ECO_REPAIR_SETUP is 1.
+# close. With the response buffers placed by bit beside their pins (run B12), the routed
+# top misses setup at a few ends only, so the ECO repairs those too; ECO_REPAIR_SETUP=0
+# leaves setup alone.
 set slew_margin [expr {[env_var_exists_and_non_empty ECO_SLEW_MARGIN] ? $::env(ECO_SLEW_MARGIN) : 0}]
 repair_design -slew_margin $slew_margin
-if {[env_var_equals ECO_REPAIR_SETUP 1]} {
+if {![env_var_equals ECO_REPAIR_SETUP 0]} {
   repair_timing_helper -setup
 }
 

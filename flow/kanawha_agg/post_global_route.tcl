@@ -8,4 +8,7 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 
+# Repair the nets that run over the keep-out, the SRAMs and the slices
+source [file join [file dirname [info script]] blockage_repair.tcl]
+
 source [file join [file dirname [info script]] clock_report.tcl]

@@ -149,6 +149,110 @@ dict for {name chain} $pads_of {
   incr pads [llength $chain]
 }
 
+# Split the moved gates and pads off any net whose sinks now see more than the aim at the
+# slow corner. They go behind a strong buffer at their middle, fed from the same net as
+# the overloaded driver, so that they keep its arrival. In run B12 one leaf net took 16
+# loads over 93 um of the west strip and reached 66 ps against the clocks' 50 ps.
+set branch_slew_aim 45.0
+set branch_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set branches 0
+for {set round 1} {$round <= 3} {incr round} {
+  set nets {}
+  foreach entry $sram_gates {
+    set gate [lindex $entry 0]
+    set name [$gate getName]
+    set input [$gate findITerm CLK]
+    if {[dict exists $pads_of $name] && [llength [dict get $pads_of $name]]} {
+      set input [[lindex [dict get $pads_of $name] 0] findITerm A]
+    }
+    dict lappend nets [[$input getNet] getName] $input
+  }
+  set changes 0
+  dict for {net_name inputs} $nets {
+    set net [$block findNet $net_name]
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set slew [get_property [get_pins [$iterm getName]] slew_max]
+      set worst [expr {max($worst, $slew)}]
+    }
+    if {$worst <= $branch_slew_aim} continue
+    # A net whose every load was moved, a branch's own among them, gains nothing from a
+    # sibling driver
+    set loads [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]]
+    if {[llength $inputs] >= $loads} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set feed [[[$driver getInst] findITerm A] getNet]
+    set x 0
+    set y 0
+    foreach iterm $inputs {
+      lassign [[$iterm getInst] getLocation] inst_x inst_y
+      incr x $inst_x
+      incr y $inst_y
+    }
+    set branch [odb::dbInst_create $block $branch_master sram_clock_branch_[incr branches]]
+    $branch setLocation [expr {$x / [llength $inputs]}] [expr {$y / [llength $inputs]}]
+    $branch setPlacementStatus PLACED
+    set branch_net [odb::dbNet_create $block sram_clock_branch_${branches}_out]
+    $branch_net setSigType CLOCK
+    [$branch findITerm Y] connect $branch_net
+    [$branch findITerm A] connect $feed
+    foreach iterm $inputs {
+      $iterm disconnect
+      $iterm connect $branch_net
+    }
+    puts [format "sram clocks: %s reached %.1f ps, %d gates and pads moved behind %s" \
+      $net_name $worst [llength $inputs] [$branch getName]]
+    incr changes
+  }
+  if {!$changes} break
+  global_connect
+  estimate_parasitics -placement
+}
+
+# Give a gate whose output or input edge is still over the aim a stronger size, or its
+# driver one, since repair leaves clock nets alone. In run B13 the single-strength gates
+# drove their first tree buffer at up to 52 ps as extracted.
+set gate_sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R}
+set driver_sizes {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+proc sram_worst_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}]
+    }
+  }
+  return $worst
+}
+proc sram_upsize {inst sizes} {
+  set at [lsearch -exact $sizes [[$inst getMaster] getName]]
+  if {$at < 0 || $at == [llength $sizes] - 1} {
+    return 0
+  }
+  $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$at + 1}]]]
+  return 1
+}
+set resized_gates 0
+for {set round 1} {$round <= 3} {incr round} {
+  set changes 0
+  foreach entry $sram_gates {
+    set gate [lindex $entry 0]
+    if {[sram_worst_load_slew [[$gate findITerm GCLK] getNet]] > $branch_slew_aim} {
+      incr changes [sram_upsize $gate $gate_sizes]
+    }
+    set input_net [[$gate findITerm CLK] getNet]
+    set driver [$input_net getFirstOutput]
+    if {$driver ne "NULL" && [sram_worst_load_slew $input_net] > $branch_slew_aim} {
+      incr changes [sram_upsize [$driver getInst] $driver_sizes]
+    }
+  }
+  if {!$changes} break
+  incr resized_gates $changes
+  estimate_parasitics -placement
+}
+puts "sram clocks: $resized_gates gates and drivers given a stronger size for their edges"
+
 # Report the leads
 set after {}
 foreach entry $sram_gates {
@@ -159,6 +263,6 @@ foreach entry $sram_gates after_lead $after {
   lassign $entry gate sram pin
   puts [format "sram clocks: %s %s %.1f ps ahead" [string map {\\ {}} [$sram getName]] $pin $after_lead]
 }
-puts [format "sram clocks: %d moves of %d SRAM clock gates up the tree and %d pad buffers; leads %.1f to %.1f ps before, %.1f to %.1f ps after, as estimated at the slow corner" \
-  $moves [llength $sram_gates] $pads [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before] \
+puts [format "sram clocks: %d moves of %d SRAM clock gates up the tree, %d pad buffers and %d branch buffers; leads %.1f to %.1f ps before, %.1f to %.1f ps after, as estimated at the slow corner" \
+  $moves [llength $sram_gates] $pads $branches [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before] \
   [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after]]
