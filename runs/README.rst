@@ -130,3 +130,53 @@ slice abstract, are estimates too.
      - 0
      - 33,498 (cells without macros)
      - 5c9421e
+   * - :doc:`slice-a0-third-pass`
+     - agg_slice
+     - GDS, sign-off (SIGNOFF PASS)
+     - +9.0
+     - 0
+     - +14.5
+     - 0 after detailed route
+     - 0
+     - 6,491 (17,727 with SRAMs)
+     - 92c0f33
+   * - :doc:`top-a0-closure` (B11)
+     - kanawha_agg
+     - detailed route, 175 markers
+     - -53.5 (global route)
+     - -4,079 (global route)
+     - +0.9 (global route)
+     - 4,914 tracks over the adjusted capacity at global route, tightest 112%
+     - 175
+     - not read
+     - a45b33c
+   * - :doc:`top-a0-closure` (B12, ECO)
+     - kanawha_agg
+     - GDS after the ECO
+     - -5.2
+     - -6.6
+     - +7.9
+     - 4,859 tracks at global route, 0 after detailed route
+     - 0
+     - 33,129
+     - b1086fc and a later working copy of its placement script
+   * - :doc:`top-a0-closure` (B13, ECO)
+     - kanawha_agg
+     - GDS after the ECO
+     - +3.9
+     - 0
+     - +9.1
+     - 4,549 tracks at global route, 0 after detailed route
+     - 0
+     - 32,990
+     - working copy of b643c67, before its fix of the SRAM clock branches
+   * - :doc:`top-a0-closure` (B14, ECO)
+     - kanawha_agg
+     - GDS after the ECO, sign-off
+     - +12.2
+     - 0
+     - +10.8
+     - 5,033 tracks at global route, 0 after detailed route
+     - 0
+     - 32,922
+     - b643c67
