@@ -849,8 +849,10 @@ Margins for B0
 --------------
 
 B0 is an ECO on the routed A0 databases, and it may add at most 3% of the
-instances and move at most 2% at each level (about 1,950 and 1,300 cells in
-a slice). A0 is therefore built with B0's margins where they cost little.
+instances and move at most 2% at each level, counted on the routed A0
+database as sign-off's placed cells (no fill, decap or tap cells): 1,469
+and 979 of a slice's 48,998 cells, and the top's figures in its B0
+sign-off configuration. A0 is therefore built with B0's margins where they cost little.
 
 * Hold is repaired in A0 against 10 ps of uncertainty plus 6 ps, the amount
   by which flat timing of the top reads worse than a slice alone.
@@ -881,10 +883,16 @@ Slice outline
    * - slice outline
      - (7,100 + 11,236) / 0.62 = 29,574 um2 at 62% utilization, planned
        as 198 x 150 um
-     - die 198.072 x 150.12 um, core 1.08 um inside it
+     - 17,671 / 0.62 = 28,500 um2 from the first full pass's cells, taps
+       and SRAMs: die 190.08 x 150.12 um (28,535 um2), core 1.08 um inside
+       it, 62.1% utilized
 
-The outline keeps the planned size after the first synthesis, on the
-kit's placement grid. Inside the slice, the SRAMs stand
+The first full pass placed 17,671 um2 of cells, taps and SRAMs in the
+planned 198.072 um width, 59.4% of the outline. The width now comes from
+62% of that area at the same height, 190.08 um, which is 330 steps of the
+top's track pitch. The five channels between the SRAM columns take what the
+ten columns leave, each rounded down to whole M3 and M5 tracks (20.736 um),
+and the 0.64 um left over stays at the east edge. Inside the slice, the SRAMs stand
 in ten columns of four, one SRAM a bank, 4 x 33.6 = 134.4 um tall. Eight
 lane-pair columns of sum SRAMs stand with the two version columns between
 them. Each lane pair's datapath sits beside its own column, and its pins lie
@@ -919,7 +927,7 @@ Top outline
             |        |  u_slice2  (MX)  | ch |  u_slice3  (MX)  |        |
             |        |   pins face N    |    |   pins face N    |        |
    y=0      +--------+------------------+----+------------------+--------+
-           x=0     44.93           243.00  254.59           452.66   540.14
+           x=0     44.93           235.01  246.53           436.61   524.09
             south pins under the west strip: clocks, resets, ring, scan
 
 .. list-table::
@@ -934,10 +942,10 @@ Top outline
      - 44.93 um and 87.48 um
    * - plain channel between the slices of a row
      - 12 um
-     - 11.59 um
+     - 11.52 um
    * - width
      - 60 + 198 + 12 + 198 + 60 = 528 um, rounded to 530 um
-     - 44.928 + 198.072 + 11.592 + 198.072 + 87.48 = 540.144 um
+     - 44.928 + 190.08 + 11.52 + 190.08 + 87.48 = 524.088 um
    * - central band height
      - 130 um
      - 139.6 um
@@ -946,13 +954,13 @@ Top outline
      - 442.16 um, with a 1.08 um core margin at each edge
    * - aspect
      - 530 / 440 = 1.20
-     - 540.144 / 442.16 = 1.22
+     - 524.088 / 442.16 = 1.185
    * - slices
      - x 61 to 259 and 271 to 469 um
-     - x 44.93 to 243.00 and 254.59 to 452.66 um
+     - x 44.93 to 235.01 and 246.53 to 436.61 um
    * - keep-out (50 x 40 um)
      - x 160 to 210 um, y 200 to 240 um
-     - (194.3, 201.0) to (244.3, 241.0) um, its east edge 4.5 um west of
+     - (186.3, 201.0) to (236.3, 241.0) um, its east edge 4.5 um west of
        the middle between the slice columns, where the clock root stands,
        and 25.8 um west of the die's centre
    * - top cells of its own
@@ -969,14 +977,19 @@ the response pins spread along the whole east edge. The 4 x 15 x 656 =
 4,700 um2 a port with their read multiplexers. A port's output register
 must sit near its pins, since its output leaves only 486 ps for the wire,
 and the read multiplexer spans all fourteen entries, so each port's whole
-buffer is guided into the quarter of the east strip beside its pins. At
+buffer is kept in the quarter of the east strip beside its pins. Each bit
+of a port's buffer serves one pin, so it is placed by bit: the output
+register and its last read gates stand at the pin, and the bit's other read
+gates and fourteen entries in a block of eight rows just west of them, the
+blocks in pin order (``port_placement.tcl``). Only the incoming word, the
+write enables and the read selects then cross the port's quarter. At
 60 um the strip would hold that only at 75% density, so the east strip was
 first widened to 75.96 um (8,300 um2 a port) and the west strip narrowed to
 44.93 um. There the strip's middle, where the response words turn north and
 south from the band, asked for up to 148% of the tracks that detailed
 routing can fill, and a post-route ECO there could not close its route, so
-the strip now has 20 more track steps, 87.48 um (9,560 um2 a port), and the
-die is 1.22:1. The west strip still holds the two SRAM columns with 16 um of
+the strip now has 20 more track steps, 87.48 um (9,560 um2 a port). With
+the narrowed slices the die is 1.185:1. The west strip still holds the two SRAM columns with 16 um of
 rows between them for the ingress queues, whose cells take 1,450 um2. The top's 92,495 cells at synthesis exceed the specification's limit
 of 70,000 cells for the top's own cells, and that limit is not met yet. The
 clock, reset, ring and scan pins lie on the south edge under the west
@@ -986,10 +999,10 @@ strip's rows.
 The slice origins sit on 0.576 um, the common pitch of the tracks on M1 to
 M7, so that both rows of slice pins stand on the top's tracks. The west
 strip is 78 such steps, and the channel between the slices of a row is the
-widest step under the 12 um that the requirements allow, 11.59 um. The
+widest step under the 12 um that the requirements allow, 11.52 um. The
 channel has no rows, so it carries no signal, only the top's power straps.
 The 1.08 um core margins (four rows) keep the rails inside the die, and the
-outline comes to 1.20:1.
+outline comes to 1.185:1.
 
 Central band
 ------------
@@ -1057,7 +1070,7 @@ The SRAMs count 160 x 2 + 20 x 1.5 = 350 mW. Their gated clock pins add up
 to about 380 mW at the full rate (20 clocked pins a slice and 10 a port for
 each operation, at 2 x 1.345 pJ a pin and 1.175 GHz). The logic and its
 clock tree take the rest, and their share is the least certain part of the
-figure. Over 540.1 x 442.2 um = 0.239 mm2 this is 4.2 W/mm2, or 6.6 A/mm2 on
+figure. Over 524.1 x 442.2 um = 0.232 mm2 this is 4.3 W/mm2, or 6.6 A/mm2 on
 each rail.
 
 Bump pitch
@@ -1085,13 +1098,17 @@ closing, ASAP7 at 20,000 cells and more). Scaled to 4.2 W/mm2 (a factor of
   the share.
 
 The bumps of each rail therefore stand 30 um apart in both directions,
-18 x 14 = 252 a rail, centred on the die, with the other rail's bumps offset
+17 x 14 = 238 a rail, centred on the die, with the other rail's bumps offset
 by half a pitch in both directions, which leaves 3 um between neighbouring
 feed areas. The M8 and M9 straps of each rail repeat every 6 um, the other
-rail's 3 um over, and the first VDD bump stands at (7.572, 18.580) um on a
-crossing, so every bump's feed area holds 3 x 3 crossings of its rail, but
-for the bumps at the die's edge (2,226 feed points for VDD and 2,268 for
-VSS, generated by scripts/bump_map.py into the sign-off configuration). A
+rail's 3 um over. A strap's centre stands at the core's edge plus its
+offset, so the M9 offset (4.464 um) is the first VDD bump's x less the core
+edge, modulo 6 um, and that bump stands at (14.544, 18.580) um on a
+crossing. Every bump's feed area then holds 3 x 3 crossings of its rail
+(2,142 feed points a rail, generated by scripts/bump_map.py into the
+sign-off configuration). On the wider die of 540.144 um, whose first bump
+stood at (7.572, 18.580) um, the edge bumps missed some crossings (2,226
+and 2,268 feed points). A
 mesh at the first pitch of 21.6 um left 166 of the 238 VDD bumps of the
 first, narrower die with no crossing in their area. The figure is an estimate until sign-off measures the drop on the
 sustained workload. If the measured power is higher, the pitch shrinks with
