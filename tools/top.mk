@@ -44,7 +44,7 @@ export TOP_CTS_OPTIONS = -max_skew 30
 # laypnr's timer settings that make the repairs and the final report time as sign-off does
 export TOP_TIMING_TCL = $(PROJECT_ROOT)/tools/top_timing.tcl
 
-.PHONY: kanawha_agg-netlist kanawha_agg-synth kanawha_agg-def kanawha_agg-image
+.PHONY: kanawha_agg-netlist kanawha_agg-synth kanawha_agg-def kanawha_agg-image kanawha_agg-congestion-image
 kanawha_agg-netlist: $(TOP_NETLIST)
 
 # Hand the netlist and the functional SDC to the stock flow in place of its Yosys step
@@ -80,3 +80,10 @@ kanawha_agg-image: kanawha_agg-def
 	  SLICE_LEF=$(SLICE_LEF) PICTURE_DEF=$(TOP_WORK)/kanawha_agg_placed.def \
 	  PICTURE_PNG=$(TOP_WORK)/kanawha_agg_placed.png PICTURE_RESOLUTION=0.5 \
 	  $(VIEWER_EXE) -exit -no_init flow/kanawha_agg/picture.tcl
+
+# Congestion map of the east strip, from the placed top's DEF, global routed by openroad
+kanawha_agg-congestion-image: kanawha_agg-def
+	cd $(PROJECT_ROOT) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  SLICE_LEF=$(SLICE_LEF) PICTURE_DEF=$(TOP_WORK)/kanawha_agg_placed.def \
+	  PICTURE_PNG=$(TOP_WORK)/kanawha_agg_congestion.png \
+	  $(VIEWER_EXE) -exit -no_init -threads $(THREADS) flow/kanawha_agg/congestion_picture.tcl
