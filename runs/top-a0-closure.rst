@@ -215,6 +215,15 @@ On B10 it mended 8 keep-out nets that global route read at up to 103.4 ps, which
 routing had read at most 67.1 ps without it; on B11's spread-out strip it took the routed
 misses over blockages from 46 to 6.
 
+The congestion map of the east strip on B14's placement (``make
+kanawha_agg-congestion-image``: OpenROAD's global route of the placed DEF at the platform's
+layer adjustment, drawn over the east 130 um of the die) shows the demand in the columns of
+entry blocks, highest where the words turn north and south from the band, and the empty
+18 um on the strip's west side:
+
+.. image:: images/top-a0-closure-congestion.png
+   :width: 300
+
 Clock latency
 -------------
 
