@@ -342,15 +342,15 @@ levels, each crossing through a two-flop synchronizer.
 A round takes at most 8 ring_clk cycles. A ring write that a slice node has
 served therefore reaches the active set within two rounds (16 ring_clk
 cycles) and the wave's three core_clk cycles. The handshake relies on
-core_clk running at least four times as fast as ring_clk, and it runs 11.75
-times as fast. The transfer register and the snapshots are held still by
+core_clk running 4 to 14 times as fast as ring_clk (see the supported
+range under Clocks and modes), and it runs 11.75 times as fast. The transfer register and the snapshots are held still by
 the handshake while the far side samples them, and their paths are bounded
 to one core_clk period.
 
 The guard covers a core reset in the middle of a round. The ring side may
 still copy the snapshots on an ack from before the reset, up to four
 ring_clk cycles later, and the transfer register may hold a stale set, or a
-random one after power-up. With core_clk at least four times as fast as
+random one after power-up. With core_clk at most 14 times as fast as
 ring_clk, 63 core_clk cycles outlast that window, so a stale or random
 transfer register never lands and the snapshot registers stay still while
 the ring copies them (Kanawha-AGG design review, F2 and F5).
