@@ -17,11 +17,12 @@ ECO_TOP_RESULTS = $(ECO_TOP_WORK)/results/asap7/kanawha_agg/b0
 ECO_SLICE_FROM ?= $(PROJECT_ROOT)/build/flow_slice/results/asap7/agg_slice/base
 ECO_TOP_FROM ?= $(PROJECT_ROOT)/build/flow_top/results/asap7/kanawha_agg/eco
 
-# Options of laypnr's own hold repair. It moves no cell for timing, since every move
-# counts against the ECO's allowance. It also pads ends that meet the margin narrowly
-# (RSZ-9495), which on the slice took 525 buffers for 0.4 ps at 775 ends that already
-# met it, so it repairs only the ends under its margin.
+# Options of laypnr's own timing repair. Neither setup nor hold repair moves a cell for
+# timing, since every move counts against the ECO's allowance. Hold repair also pads
+# ends that meet the margin narrowly (RSZ-9495), which on the slice took 525 buffers for
+# 0.4 ps at 775 ends that already met it, so it repairs only the ends under its margin.
 export ECO_HOLD_OPTIONS ?= -skip_cell_moves -hold_missed_only
+export ECO_SETUP_OPTIONS ?= -skip_cell_moves
 
 # The stock flow on each level's B0 settings, with laypnr in place of openroad, as a
 # flow variant of its own in a work folder of its own
@@ -38,12 +39,15 @@ ECO_TOP_FLOW = $(MAKE) -C $(PROJECT_ROOT) -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS=$(ECO_DONT_USE)
 
 # Run the ECO script as the variant's fill stage, then the stock final report and GDS
-# merge on it
+# merge on it. The ECO keeps a copy of the base layout it started from, written as DEF
+# for sign-off's frozen check, since the base work folder may be rebuilt.
 define ECO_STAGE
 	mkdir -p $(2)
 	$(1) RUN_SCRIPT=$(PROJECT_ROOT)/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	test -s $(2)/6_1_fill.odb
 	$(1) do-6_final.sdc do-6_report do-gds
+	cd $(PROJECT_ROOT) && DEF_FROM=$(2)/6_0_routed.odb DEF_TO=$(2)/6_0_routed.def \
+	  $(OPENROAD_EXE) -exit -no_init flow/common/write_def.tcl
 endef
 
 .PHONY: agg_slice-b0 agg_slice-b0-views kanawha_agg-b0
