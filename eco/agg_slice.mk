@@ -13,6 +13,10 @@ export ECO_SDC_FILE = $(PROJECT_ROOT)/constraints/agg_slice/b0_func.sdc
 # extracts them, so the repair aims 10% under the 75 ps limit (67.5 ps).
 export ECO_SLEW_MARGIN = 10
 
+# Setup repair is left out: sign-off reads the base slice's setup positive (+9.0 ps),
+# and the flow's parasitics read its worst clock gate check 15 ps worse
+export ECO_REPAIR_SETUP = 0
+
 # Hold repair
 #
 # Hold is repaired at the fast corner against 10 ps of uncertainty and 6 ps more, by

@@ -35,21 +35,25 @@ proc eco_report {label} {
 }
 eco_report before
 
-# Record each cell's master and place, and each net's pins
-set physical {FILLER* DECAP* TAPCELL*}
-proc is_physical {master} {
-  foreach pattern $::physical {
-    if {[string match $pattern $master]} {
-      return 1
+# Record each cell's master and place, and each net's pins. Cells are counted as
+# sign-off counts placed cells, without fill, decap, taps and macros.
+proc is_counted {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return 0
+  }
+  foreach pattern {FILLER* DECAP* TAPCELL*} {
+    if {[string match $pattern [$master getName]]} {
+      return 0
     }
   }
-  return 0
+  return 1
 }
 set cells_before {}
 set start_cells 0
 foreach inst [$block getInsts] {
+  if {![is_counted $inst]} continue
   set master [[$inst getMaster] getName]
-  if {[is_physical $master]} continue
   dict set cells_before [$inst getName] [list $master {*}[$inst getLocation]]
   incr start_cells
 }
@@ -63,7 +67,7 @@ foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   dict set nets_before [$net getName] [net_pins $net]
 }
-puts "eco: $start_cells cells at the start, fill, decap and taps aside"
+puts "eco: $start_cells cells at the start"
 
 # Open the global routes and free the fill sites
 set_dont_use $::env(DONT_USE_CELLS)
@@ -79,6 +83,12 @@ global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 eco_report "after transition repair"
 
+# Repair setup at the slow corner where the level asks for it
+if {$::env(ECO_REPAIR_SETUP)} {
+  repair_timing -setup -setup_margin 0 -verbose {*}$::env(ECO_SETUP_OPTIONS)
+  eco_report "after setup repair"
+}
+
 # Repair hold at the fast corner, keeping setup slack
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT) \
   -verbose {*}$::env(ECO_HOLD_OPTIONS)
@@ -89,10 +99,9 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED"} continue
-  set master [[$inst getMaster] getName]
-  if {![is_physical $master]} {
+  if {[is_counted $inst]} {
     if {![dict exists $cells_before $name]} continue
-    if {[lindex [dict get $cells_before $name] 0] ne $master} continue
+    if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
   }
   $inst setPlacementStatus LOCKED
   lappend locked $inst
@@ -109,9 +118,9 @@ set added 0
 set resized 0
 set moved 0
 foreach inst [$block getInsts] {
+  if {![is_counted $inst]} continue
   set name [$inst getName]
   set master [[$inst getMaster] getName]
-  if {[is_physical $master]} continue
   if {![dict exists $cells_before $name]} {
     dict set changed $name 1
     incr added

@@ -93,24 +93,26 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow"
 
-# The ECO starts from the routed base slice. Floorplan, pins, clock tree and scan
-# chains are frozen: the outline, the ports with their shapes and order, the tree's
-# cells, places and sinks, and the logic, in which only sizes and buffers may differ,
-# so that every scan link keeps its flops. No key of this table covers the macros and
-# the supply grid alone; the ECO locks every cell it does not change, macros included,
-# and touches no supply net, and the macros and grid checks judge the result.
+# The ECO starts from the routed base slice, and keeps a copy of it as DEF
+# (6_0_routed.def), since the base work folder may be rebuilt. Floorplan, pins, clock
+# tree and scan chains are frozen: the outline, the ports with their shapes and order,
+# the tree's cells, places and sinks, and the logic, in which only sizes and buffers may
+# differ, so that every scan link keeps its flops. No key of this table covers the
+# macros and the supply grid alone; the ECO locks every cell it does not change, macros
+# included, and touches no supply net, and the macros and grid checks judge the result.
 [frozen]
-start = "build/flow_slice/results/asap7/agg_slice/base/6_final.def"
+start = "build/eco_slice/results/asap7/agg_slice/b0/6_0_routed.def"
 keep = ["outline", "ports", "pins", "pin_order", "clock_tree", "logic"]
 reason = "revision B0 is an ECO on the routed base slice that may only resize cells and add buffers and delay cells"
 
-# The routed base slice has 49,038 instances as sign-off's placed_cells counts them
-# (95,152 in its placement survey less 26,875 decap, 13,941 filler and 5,298 tap cells).
-# The ECO may add 3% of them and move 2%, rounded down.
+# The routed base slice has 48,998 instances as sign-off's placed_cells counts them: the
+# 95,152 components of its DEF less 26,875 decap, 13,941 filler and 5,298 tap cells and
+# the 40 SRAMs. Sign-off's placed_cells of the B0 layout, 49,017, is that count and the
+# 19 cells that the ECO added. The ECO may add 3% of them and move 2%, rounded down.
 [[goal]]
 figure = "cells_added"
-max = 1471
+max = 1469
 
 [[goal]]
 figure = "cells_moved"
-max = 980
+max = 979

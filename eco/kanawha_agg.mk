@@ -1,0 +1,26 @@
+# Top B0 ECO settings
+
+ECO_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(ECO_DIR)/../flow/kanawha_agg/config.mk
+
+# Base layout after its own post-route ECO, and the B0 constraints. The slice's B0
+# views and GDS come in through SLICE_LEF, SLICE_SLOW_LIB, SLICE_FAST_LIB and SLICE_GDS.
+export ECO_FROM ?= $(project_dir)/build/flow_top/results/asap7/kanawha_agg/eco
+export ECO_SDC_FILE = $(project_dir)/constraints/kanawha_agg/b0_func.sdc
+
+# Final report on the B0 constraints, which the top's report reads again for its output
+# budgets
+export TOP_SDC_FILE = $(ECO_SDC_FILE)
+
+# Transition repair, 10% under the 75 ps limit (67.5 ps) for the estimated wires of
+# the nets that it changes
+export ECO_SLEW_MARGIN = 10
+
+# Setup repair at the slow corner. The transition repair's buffers on the response
+# paths took setup to -136 ps on the ECO's estimates, and resizing 22 cells gave it back.
+export ECO_REPAIR_SETUP = 1
+
+# Hold repair at the fast corner against 10 ps of uncertainty and the 6 ps by which
+# flat timing reads worse than the top alone, with hold buffers at most 2% of the cells
+export ECO_HOLD_MARGIN = 6
+export ECO_HOLD_BUFFER_PERCENT = 2
