@@ -13,8 +13,8 @@ export ECO_SDC_FILE = $(PROJECT_ROOT)/constraints/agg_slice/b0_func.sdc
 # extracts them, so the repair aims 10% under the 75 ps limit (67.5 ps).
 export ECO_SLEW_MARGIN = 10
 
-# Setup repair is left out: sign-off reads the base slice's setup positive (+9.0 ps),
-# and the flow's parasitics read its worst clock gate check 15 ps worse
+# Setup repair is left out, because sign-off reads the base slice's setup at +9.0 ps
+# while the flow's parasitics read its worst clock gate check 15 ps worse
 export ECO_REPAIR_SETUP = 0
 
 # Hold repair

@@ -126,5 +126,9 @@ Unchecked and weaknesses
 - No key of the frozen check covers the macros or the supply grid alone. A comparison of
   the two DEF files found the die, the 4,352 pin lines, the special nets, the 40 SRAMs,
   the 5,298 taps and the 401 clock tree cells and gates identical.
+- Sign-off's sdc check does not hold the constraints to the B0 margins. The locked
+  limits' clock entries (5 ps of hold uncertainty) bind ahead of the configuration's own,
+  and a run of the sdc check under the B0 configuration with the base constraints passed
+  (``build/eco_slice/sdc_probe``). The B0 margins are held only by the B0 constraints.
 - Hold at FF is +9.5 ps on the slice alone. Flat timing of the top, which reads about
   6 ps worse, was not run on the B0 slice.

@@ -107,12 +107,18 @@ transition repair's buffers and the setup repair met.
 Unchecked and weaknesses
 ------------------------
 
-- Only frozen, electrical, slack and goals were run on the B0 top. The other checks, the
-  levels check above all, wait for a whole run; the B0 slice's whole run fails only its
-  record check, which the levels check reads as a failure.
+- A second partial run (``build/signoff/b0_top_more``) passed structure, placement,
+  equiv, rtl, grid, crossings, macros, parasitics and corners. Its clocks, sdc,
+  constrained and exceptions checks had not ended when this record was written. Bench,
+  coverage, mutants, gatesim, routing, power, ir, drc, lvs, levels and record were not
+  run on the B0 top. The levels check will fail while the B0 slice's whole run fails its
+  record check.
+- Sign-off's sdc check holds the constraints only to the base margins, since the locked
+  limits' clock entries bind ahead of the configuration's own (see :doc:`slice-b0-eco`).
 - The flow's final report reads two clock gate inputs of the ingress SRAMs over the 50 ps
   clock limit (53.2 and 50.7 ps), as on the base layout; sign-off's electrical check
   passes them. They belong to the frozen tree.
 - Flat timing across the B0 hierarchy was not run, so hold inside the B0 slices as the
   top sees them is known only from the slice alone (+9.5 ps at FF).
-- The top's layout was not proved against the RTL by the project's own equivalence step.
+- The top's layout was not proved against the RTL by the project's own equivalence step;
+  sign-off's equiv and rtl checks passed on it.

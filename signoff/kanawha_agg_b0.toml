@@ -11,8 +11,11 @@ def = "build/eco_top/results/asap7/kanawha_agg/b0/6_final.def"
 gds = "build/eco_top/results/asap7/kanawha_agg/b0/6_final.gds"
 
 # B0 margins: hold uncertainty 10 ps, setup 25 ps as in the base revision. The locked
-# limits hold data transitions to 100 ps and cannot be overridden here, so the 75 ps of
-# B0 stands in the B0 constraints, against which the electrical check judges every pin.
+# limits' entries for the same clocks come first and bind, and their data transition
+# limit of 100 ps cannot be overridden here, so sign-off's sdc check holds the SDC to the
+# base margins only. The slice's base constraints passed it under this configuration.
+# The B0 margins stand in the B0 constraints, against which the slack and electrical
+# checks judge every path and pin.
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
