@@ -167,6 +167,9 @@ ci-layout:
 	$(MAKE) top-route
 	$(MAKE) top-route-check top-layout-check top-equivalence
 	$(MAKE) floorplan-check own-checks
+	$(MAKE) slice-b0
+	$(MAKE) top-b0
+	$(MAKE) slice-b0-route-check top-b0-route-check slice-b0-equivalence top-b0-equivalence
 
 # Revision B0: the ECO on each routed base level, the slice's views for the top, and
 # the proof of the B0 slice against the RTL
@@ -180,6 +183,19 @@ top-b0:
 
 slice-b0-equivalence:
 	$(MAKE) equivalence-agg_slice NETLIST=$(ECO_SLICE_RESULTS)/6_final.odb EQCHECK_WORK=$(ECO_SLICE_WORK)/eqcheck
+
+top-b0-equivalence:
+	$(MAKE) equivalence-kanawha_agg NETLIST=$(ECO_TOP_RESULTS)/6_final.odb EQCHECK_WORK=$(ECO_TOP_WORK)/eqcheck
+
+# Hold each B0 level to zero router markers and zero slack in its final report
+.PHONY: slice-b0-route-check top-b0-route-check top-b0-equivalence
+slice-b0-route-check:
+	$(PYTHON) scripts/open_items.py route agg_slice_b0 --route $(ECO_SLICE_WORK)/logs/asap7/agg_slice/b0/6_0_eco.json \
+	  --report $(ECO_SLICE_WORK)/logs/asap7/agg_slice/b0/6_report.json
+
+top-b0-route-check:
+	$(PYTHON) scripts/open_items.py route kanawha_agg_b0 --route $(ECO_TOP_WORK)/logs/asap7/kanawha_agg/b0/6_0_eco.json \
+	  --report $(ECO_TOP_WORK)/logs/asap7/kanawha_agg/b0/6_report.json
 
 # Hand-off views of both revisions at both levels into build/handoff/REVISION/LEVEL, each
 # with its manifest. A level whose layout is not built yet fails the target with its name.
