@@ -187,6 +187,15 @@ slice-b0-equivalence:
 top-b0-equivalence:
 	$(MAKE) equivalence-kanawha_agg NETLIST=$(ECO_TOP_RESULTS)/6_final.odb EQCHECK_WORK=$(ECO_TOP_WORK)/eqcheck
 
+# Flat timing of the B0 hierarchy, on the B0 constraints: the hold paths must show B0's
+# 10 ps of uncertainty, against which hold is judged
+.PHONY: flat-timing-b0
+flat-timing-b0:
+	$(MAKE) flat-timing FLAT_WORK=$(PROJECT_ROOT)/build/flat_b0 FLAT_MODES='b0_func b0_shift' \
+	  FLAT_TOP_NETLIST=$(ECO_TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(ECO_TOP_RESULTS)/6_final.spef \
+	  FLAT_BLOCK_NETLIST=$(ECO_SLICE_RESULTS)/6_final.v FLAT_BLOCK_SPEF=$(ECO_SLICE_RESULTS)/6_final.spef \
+	  FLAT_CHECK_ARGS='--read-hold-uncertainty-ps 10 --b0-hold-uncertainty-ps 10'
+
 # Hold each B0 level to zero router markers and zero slack in its final report
 .PHONY: slice-b0-route-check top-b0-route-check top-b0-equivalence
 slice-b0-route-check:
