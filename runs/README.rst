@@ -180,3 +180,23 @@ slice abstract, are estimates too.
      - 0
      - 32,922
      - b643c67
+   * - :doc:`slice-b0-eco`
+     - agg_slice, B0
+     - ECO to GDS, sign-off (all but record)
+     - +5.8
+     - 0
+     - +9.5 (10 ps uncertainty)
+     - not applicable
+     - 0
+     - 6,338
+     - a962e72
+   * - :doc:`top-b0-eco`
+     - kanawha_agg, B0
+     - ECO to GDS, partial sign-off
+     - +3.6
+     - 0
+     - +6.4 (10 ps uncertainty)
+     - not applicable
+     - 0
+     - not read
+     - d2be3c7

@@ -118,7 +118,9 @@ Unchecked and weaknesses
 - The flow's final report reads two clock gate inputs of the ingress SRAMs over the 50 ps
   clock limit (53.2 and 50.7 ps), as on the base layout; sign-off's electrical check
   passes them. They belong to the frozen tree.
-- Flat timing across the B0 hierarchy was not run, so hold inside the B0 slices as the
-  top sees them is known only from the slice alone (+9.5 ps at FF).
+- Flat timing across the B0 hierarchy (``make flat-timing-b0``: the B0 top with the four
+  B0 slices, on the B0 constraints and the flow's own extraction) meets setup by 1.6 ps at
+  SS and hold by 6.0 ps at FF in both modes, with 10 ps of uncertainty on every hold path
+  it prints.
 - The top's layout was not proved against the RTL by the project's own equivalence step;
   sign-off's equiv and rtl checks passed on it.
