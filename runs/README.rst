@@ -182,7 +182,7 @@ slice abstract, are estimates too.
      - b643c67
    * - :doc:`slice-b0-eco`
      - agg_slice, B0
-     - ECO to GDS, sign-off (all but record)
+     - ECO to GDS, sign-off (SIGNOFF PASS)
      - +5.8
      - 0
      - +9.5 (10 ps uncertainty)

@@ -103,8 +103,14 @@ minutes)::
     SIGNOFF FAIL agg_slice_b0 (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
 
 Every check but ``record`` passed, among them drc, lvs, routing, ir, equiv, rtl, gatesim,
-crossings and mutants. The record check fails only because no whole run of this
-configuration has written its figures to ``runs/signoff.csv`` yet.
+crossings and mutants. The record check failed only because no whole run of this
+configuration had written its figures to ``runs/signoff.csv``. A second whole run on the
+same layout with ``--record`` (3 jobs) wrote them and signed the B0 slice off::
+
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS agg_slice_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 The equivalence check proved the ECO's netlist equal to the RTL, with 706 outputs and
 6,150 register bits compared, the 40 SRAMs at their pins and scan_en held at 0.
