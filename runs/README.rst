@@ -172,7 +172,7 @@ slice abstract, are estimates too.
      - working copy of b643c67, before its fix of the SRAM clock branches
    * - :doc:`top-a0-closure` (B14, ECO)
      - kanawha_agg
-     - GDS after the ECO, sign-off
+     - GDS after the ECO, sign-off (SIGNOFF PASS)
      - +12.2
      - 0
      - +10.8

@@ -240,14 +240,43 @@ the worst paths after B12 no longer ran between those registers.
 Sign-off
 --------
 
-The whole run on B14 is recorded below when it ends.
+A whole run of ``signoff/kanawha_agg.toml`` on B14, with ``--record`` and 6 jobs, took
+2 h 36 min and signed the top off. A first run at 8 jobs was stopped by the machine's
+memory limit while other runs shared it, and started again; one before it failed only
+because the slack and transition rows of B10 were still listed. Excerpts::
+
+    PASS  slack        36 of 36 items passed
+        setup/func/SS pass 0.012009 ns, req1_data[296] to g_ingress[1].u_queue.input_valid/D
+        output_setup/func/SS pass 0.15772 ns, ...request_ready to req0_ready
+        hold/func/FF  pass 0.010799 ns, g_response[1]...g_entry[6] scan link
+    PASS  electrical   13 of 13 items passed
+        slew/func/SS pass 0 pins over; worst _135545_/A1 0.08606 ns (at most 0.1)
+    PASS  clocks       16 of 16 items passed
+        slew/func/TT pass 27.262 ps (at most 50); 0 of 49053 pins over
+    PASS  ir
+        drop/VDD pass 1.2296 % (at most 2.4), 8.61 mV at u_slice0
+        drop/VSS pass 1.7006 % (at most 2.4), 11.9 mV at u_slice3
+    PASS  power        total 730.7 mW on the run test=workload, mode func, corner TT
+    PASS  drc          3 of 3 items passed (566,185 markers in 14 stock rules not judged)
+    PASS  lvs          7 of 7 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  levels       1 of 1 items passed
+    SIGNOFF PASS kanawha_agg: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The sign-off setup slack (+12.0 ps) and hold slack (+10.8 ps) equal the final report's
+(+12.2 ps, +10.8 ps) within 0.2 ps. The static drop rose from B10's 1.62% and 1.10% to
+1.23% and 1.70% on the 238-bump map; both stay inside the top's 2.4% share. The top
+synthesizes to 96,291 cells in this run, against sign-off's ceiling of 105,000. The
+project's checks on the same layout pass: flat timing, skew, cell mix (hold buffers
+2.41%, SLVT 0%), the floorplan check (19 of 19), the scan flushes of both levels, the
+four-state reset run and both equivalence proofs.
 
 Weaknesses
 ----------
 
-- Two ingress SRAM clock gate inputs stay over 50 ps in the flow's report (53.2 and
-  50.7 ps); repair does not take clock nets, and the gate step's driver sizes do not
-  include the pads of the SRAM clocks.
+- Two ingress SRAM clock gate inputs read over 50 ps in the flow's report (53.2 and
+  50.7 ps), which sign-off's clock slew checks pass; repair does not take clock nets, and
+  the gate step's driver sizes do not include the pads of the SRAM clocks.
 - The output registers keep global placement's chains of 2 to 5 small buffers to their
   pins, up to about 140 ps; the ports pass with them.
 - About 18 um on the west side of the east strip is left empty by the blocks.

@@ -7,83 +7,68 @@ chunk slots of sixteen 32-bit fixed-point sums and sixteen 8-bit versions in 160
 the top (`kanawha_agg`) holds the ingress queues in 20 more SRAMs, the request and response
 crossbars, the pull credits and the register ring. Each slice takes one operation a cycle, so
 at 1.175 GHz the engine peaks at 75.2 G elements/s. The design is implemented in the ASAP7
-PDK.
+PDK, as revision A0 and as revision B0, an ECO on A0's routed databases with 10 ps of hold
+uncertainty and a 75 ps limit on data transitions.
 
-![Routed top level after its ECO](runs/images/top-a0-second-pass.png)
+![Placed top level, run B14](runs/images/top-a0-closure.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
-`doc/interface.rst`, and the design review table is `doc/design_review.rst`.
+`doc/interface.rst`, the design review table is `doc/design_review.rst`, and the notes for
+chip integration (views, pins, clocks, resets, power, bump map and how to rebuild each view)
+are in `doc/integration.rst`.
 
 ## Status
 
-The slice (`agg_slice`) is signed off: its whole sign-off run ends in SIGNOFF PASS
-(`runs/slice-a0-second-pass.rst`). The top is not signed off. The RTL is frozen at commit
-3792c5d (see the specification, section RTL freeze); later RTL changes need a reason from
-a report, a review or a failing test.
+Sign-off is the `signoff` command; only its verdict SIGNOFF PASS counts as signed off.
 
-The figures below come from run B10 and its post-route ECO (`runs/top-a0-second-pass.rst`,
-sources of commit 5c9421e) unless a line names another run.
+- A0 slice: signed off. Its whole sign-off run on the 62% outline ends in SIGNOFF PASS
+  (`runs/slice-a0-third-pass.rst`).
+- A0 top: run B14 (`runs/top-a0-closure.rst`) meets setup and hold, the flow's final
+  report agrees with sign-off within 2 ps, and every project check passes on it.
+  Its whole sign-off run ends in SIGNOFF PASS (29 checks, DRC and LVS included), so A0
+  is signed off at both levels.
+- B0 slice and top: the ECOs keep within their 3% added and 2% moved, with setup and hold
+  met at sign-off on B0's constraints, and both B0 netlists are proved equal to the RTL
+  (`runs/slice-b0-eco.rst`, `runs/top-b0-eco.rst`). The B0 slice's whole sign-off run ends in
+  SIGNOFF PASS. The B0 top has had
+  only part of its sign-off checks (frozen, electrical, slack, goals and the checks of the
+  design and layout structure); its whole run is not made. The sign-off configurations of
+  B0 cannot hold their constraints to B0's margins, since the locked A0 limits bind first;
+  that stands in `signoff/pending` with the project's stand-in checks.
+- Not done: `make signoff` from a clean checkout has not been run on these layouts, so
+  release 1.0 is not stated.
 
-Closed so far:
-
-- Full-size RTL of both levels, 16 lanes, with the bench passing all eleven of its runs,
-  100% line and branch coverage at both levels, and mutant runs catching 27/30 and 20/20 at
-  the top and 29/30 and 19/20 at the slice (the five survivors are argued unobservable in
-  the review table). The reference model, its directed cases and the two protocol models
-  (`make model`) pass.
-- The slice through a second layout pass to GDS and its views, with SIGNOFF PASS in every
-  check, static drop 0.303% against 0.6%, and its 80 SRAM clock pins 33.2 to 39.6 ps ahead
-  of their flops at SS. `make agg_slice-handoff` collects its hand-off views (LEF, Liberty
-  by corner, netlist, SPEF, SDC, GDS and pin order).
-- The top placed, clock-tree built from a root midway between the four slice clock pins,
-  routed, repaired by a scripted post-route ECO and streamed to GDS with the slices inside,
-  with 0 router markers. The credit returns cross the die on strong relays and no longer
-  miss; the ingress SRAM clocks lead their flops. The scan flushes of both levels, the
-  four-state reset run and the equivalence proofs of the top's synthesized and final
-  netlists against the RTL pass; core-clock skew across the hierarchy is 88.1 ps at SS.
-- The top's static drop on the specification's bump map: 1.62% (VDD) and 1.10% (VSS)
-  against 2.4%, with each slice at the power of its own sign-off run.
-- Sign-off checks of the top that pass: see the table in `runs/top-a0-second-pass.rst`,
-  section Sign-off run on B10.
-
-Open (each stands in `signoff/pending` with its figure):
-
-- The top misses setup by 95.6 ps at SS (flat timing -98.5 ps, TNS -1,857 ps), on the
-  response output registers to their pins in the east strip, and hold by 1.3 ps at FF on
-  one end.
-- SRAM clock lead (DR-9): 30.3 to 45.2 ps at SS, over 40 ps at some of the top's ingress
-  SRAMs; the slice's SRAMs lead by only 16.1 to 29.5 ps at FF.
-- The slice's utilization is 59.4% against the 62% target.
-- The top's sign-off slack (setup -34.3 ps, outputs -47.7 ps, hold -1.7 ps) and
-  transition checks (43 pins over 100 ps at SS); DRC was not run on B10's GDS, and its
-  routing, LVS, clock and SDC checks had not ended when these figures were written (see
-  the record).
-- Not run yet: revision B0.
+The RTL is frozen at commit 3792c5d (see the specification, section RTL freeze). Open items
+stand in `signoff/pending`, which holds no row of A0.
 
 ## Targets
 
-| Target | Specification | Measured | Run | Commit |
-|---|---|---|---|---|
-| core clock, slice | 851 ps at SS | setup slack +12.8 ps at sign-off, routed and extracted | `runs/slice-a0-second-pass.rst` | 25ef296 |
-| core clock, top | 851 ps at SS | -95.6 ps after the ECO (flat timing -98.5 ps, TNS -1,857 ps); open | `runs/top-a0-second-pass.rst` (B10, ECO) | 5c9421e |
-| placed top | WNS -43 ps or better at SS | -30.2 ps, then +8.6 ps with the second-pass slice | `runs/top-a0-east-strip.rst`, `runs/top-a0-first-pass.rst` | ead3e96, 39d8bec |
-| hold | 5 ps uncertainty at FF, repaired for B0's 10 ps | slice +13.5 ps; top -1.3 ps (flat timing); open | `runs/slice-a0-second-pass.rst`, `runs/top-a0-second-pass.rst` | 25ef296, 5c9421e |
-| clock transition | 50 ps at SS | slice 41.6 ps, top 42.3 ps at a register clock pin | the two records above | 25ef296, 5c9421e |
-| data transition | 100 ps (75 ps in B0) | slice 81.1 ps worst at SS, 5 pins over 75 ps; top 74 misses in the flow's count after the ECO | the two records above | 25ef296, 5c9421e |
-| core-domain skew | 120 ps across the hierarchy | 88.1 ps at SS, 64.4 ps at FF (flat timing) | `runs/top-a0-second-pass.rst` | 5c9421e |
-| SRAM clock lead (DR-9) | 30 to 40 ps ahead of the flops | 30.3 to 45.2 ps at SS, 16.1 to 29.5 ps at FF (flat timing, both levels); open | `runs/top-a0-second-pass.rst` | 5c9421e |
-| hold buffers | under 7% of cell area | slice 2.57%, top 2.39% | the two records above | 25ef296, 5c9421e |
-| SLVT share | at most 25% | 0% at both levels | the two records above | 25ef296, 5c9421e |
-| slice utilization | 62% | 59.4% of the outline; open | `runs/slice-a0-second-pass.rst` | 25ef296 |
-| channels | at most 12 um, plain | 11.59 um, blocked to cells and signals | floorplan check on B10 | 5c9421e |
-| top aspect ratio | about 1.2:1 | 540.144 x 442.16 um, 1.22:1 | floorplan check on B10 | 5c9421e |
-| static IR drop | 0.6% slice, 2.4% top | slice 0.303% VDD, 0.284% VSS; top 1.62% VDD, 1.10% VSS (sign-off, bump map of the specification) | `runs/slice-a0-second-pass.rst`, `runs/top-a0-second-pass.rst` | 25ef296, 5c9421e |
-| throughput | 75 G elements/s | 75.206 (bench, `FIGURE peak_gelem_per_s`) | bench, run `test=workload` | b5d7641 |
-| pull latency and rate | 16 cycles, one pull a cycle a port | 14 cycles, 1.000 a cycle | bench, run `test=pulls` | b5d7641 |
-| cells | 65,000 a slice, 70,000 top planned | 29,693 slice, 92,495 top at synthesis | `runs/top-a0-trial-place.rst` | e1b2c15 |
+Figures of A0 come from the layouts of commit b643c67 (slice of commit 92c0f33), those of
+B0 from commit d2be3c7 (ECOs on those layouts); each line names its run.
 
-Figures that rest on the SRAMs' typical-only views or on placement with ideal clocks are
-estimates.
+| Target | Specification | A0 slice | A0 top | B0 slice | B0 top |
+|---|---|---|---|---|---|
+| core clock, setup at SS | 851 ps | +9.0 ps (sign-off) | +12.0 ps (sign-off), +12.7 ps (flat timing) | +5.8 ps (sign-off) | +3.6 ps (sign-off), +1.6 ps (flat timing of the B0 hierarchy) |
+| hold at FF | 5 ps uncertainty (A0), 10 ps (B0) | +14.5 ps (sign-off) | +10.8 ps (sign-off), +8.9 ps (flat timing) | +9.5 ps with 10 ps (sign-off) | +6.4 ps with 10 ps (sign-off) |
+| hold with B0's 10 ps in flat timing | at least 0 (DR-9) | | +3.9 ps, both modes | | +6.0 ps, both modes (B0 hierarchy) |
+| data transition | 100 ps (A0), 75 ps (B0) | 81.0 ps worst at SS | 0 pins over at sign-off's SS | 66.5 ps worst | 0 pins over 75 ps |
+| clock transition | 50 ps | 23.5 ps at a register clock pin (TT) | 34.3 ps at a register clock pin; 2 SRAM clock gate inputs at 53.2 and 50.7 ps in the flow's report, which sign-off passes | frozen | frozen |
+| core-domain skew | 120 ps across the hierarchy | | 89.0 ps at SS, 52.9 ps at FF (flat timing) | | |
+| hold buffers | under 7% of cell area | 2.48% | 2.41% | | |
+| SLVT share | at most 25% | 0% | 0% | | |
+| slice utilization | 62% (61 to 63%) | 62.12% of a 28,535 um2 die | | | |
+| channels | at most 12 um, plain | | 11.52 um, blocked to cells and signals | | |
+| top aspect ratio | about 1.2:1 | | 524.088 x 442.16 um, 1.185:1 | | |
+| static IR drop | 0.6% slice, 2.4% top | 0.317% VDD, 0.329% VSS | 1.23% VDD, 1.70% VSS (sign-off, 238-bump map) | | |
+| ECO cells added / moved | at most 3% / 2% of the routed A0 cells | | | 19 / 0 of 48,998 | 271 / 3 of 182,714 |
+| throughput | 75 G elements/s | 75.206 (bench, `FIGURE peak_gelem_per_s`) | | | |
+| pull latency and rate | 16 cycles, one pull a cycle a port | 14 cycles, 1.000 a cycle (bench) | | | |
+| cells at synthesis | about 30,000 a slice, top under 105,000 | 29,693 | 96,291 | | |
+
+Runs: A0 slice `runs/slice-a0-third-pass.rst`; A0 top `runs/top-a0-closure.rst` (B14);
+B0 `runs/slice-b0-eco.rst` and `runs/top-b0-eco.rst`; the bench figures are from the bench
+runs `test=workload` and `test=pulls` (commit b5d7641). Figures that rest on the SRAMs'
+typical-only views are estimates.
 
 ## Needed tools
 
@@ -103,15 +88,18 @@ after the other). The first half runs the unit tests of the reference model and 
 project's scripts, the lock, design, bench and coverage checks of both levels, the bench
 figures (pull latency, pull rate and throughput) and the mutant runs of both levels. The
 second half takes the slice and then the top from synthesis through placement, the clock
-trees, routing, the top's post-route ECO and GDS at full size, runs `signoff run --early` on each placed level and the
+trees, routing, the top's post-route ECO and GDS at full size, then both B0 ECOs, runs `signoff run --early` on each placed level and the
 placement, macro and grid checks, judges each routed level's router markers and slack
-against `signoff/pending`, proves the routed netlists against the RTL, and runs the
+against `signoff/pending` (the B0 levels too), proves the routed netlists of both
+revisions against the RTL, and runs the
 floorplan check, flat timing and skew across the hierarchy, the cell mix check, the scan
 flush of both levels and the four-state reset run. A miss of one of the project's checks
 passes only where `signoff/pending` lists it, and a listed row that no longer misses fails.
 
 `make signoff` rebuilds every level from a clean checkout to GDS and runs the sign-off
-command on both levels and all of the project's checks; it runs outside CI.
+command on both levels and all of the project's checks; it runs outside CI. `make handoff`
+writes the hand-off views of both revisions and levels into `build/handoff`, and `make
+flat-timing-b0` times the B0 hierarchy flat.
 
 ## Layout of the repository
 
@@ -127,4 +115,5 @@ command on both levels and all of the project's checks; it runs outside CI.
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, locked limits and open items (`signoff/pending`) |
 | `runs/` | the run table and a record of each run that decided something |
-| `doc/` | the specification, interface and review table |
+| `eco/` | the B0 ECO's script and settings of each level |
+| `doc/` | the specification, interface, review table, integration notes, pin order and slice budget |
