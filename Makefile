@@ -135,16 +135,77 @@ own-checks:
 	$(OPEN_ITEM) scan_flush_kanawha_agg -- $(MAKE) scan-flush-kanawha_agg
 	$(OPEN_ITEM) reset_x_kanawha_agg -- $(MAKE) reset-x-check reset-x-check-layout
 
-# Every level from a clean checkout to GDS, then sign-off and the project's checks
+# The project's checks of the B0 layouts: flat timing with B0's 10 ps of hold
+# uncertainty, the cell mix, scan flushes that must keep the base chains' order, and the
+# four-state reset run on the B0 netlists
+GATESIM_B0_WORK = $(PROJECT_ROOT)/build/gatesim_b0
+SIM_B0_ARGS = GATESIM_WORK=$(GATESIM_B0_WORK) SIM_SLICE_RESULTS=$(ECO_SLICE_RESULTS) SIM_TOP_RESULTS=$(ECO_TOP_RESULTS)
+.PHONY: own-checks-b0 scan-order-a0
+own-checks-b0: scan-order-a0
+	$(MAKE) flat-timing-b0
+	$(PYTHON) scripts/check_cell_mix.py agg_slice $(ECO_SLICE_RESULTS)/6_final.def --utilization
+	$(PYTHON) scripts/check_cell_mix.py kanawha_agg $(ECO_TOP_RESULTS)/6_final.def --lef $(ECO_SLICE_VIEWS)/agg_slice.lef
+	$(MAKE) scan-flush-agg_slice $(SIM_B0_ARGS) SIM_SLICE_ORDER=$(GATESIM_WORK)/scan_flush_agg_slice/chain_order.txt
+	$(MAKE) scan-flush-kanawha_agg $(SIM_B0_ARGS) SIM_TOP_ORDER=$(GATESIM_WORK)/scan_flush_kanawha_agg/chain_order.txt
+	$(MAKE) reset-x-check-layout $(SIM_B0_ARGS)
+
+# The base chains' order, which the base levels' scan flushes save
+scan-order-a0:
+	test -s $(GATESIM_WORK)/scan_flush_agg_slice/chain_order.txt || $(MAKE) scan-flush-agg_slice
+	test -s $(GATESIM_WORK)/scan_flush_kanawha_agg/chain_order.txt || $(MAKE) scan-flush-kanawha_agg
+
+# Every level from a clean checkout to GDS, both revisions, then sign-off of all four
+# configurations and the project's checks of both revisions. The slices' sign-off runs
+# beside the top's layout, and the two tops' runs beside each other, at fixed thread
+# counts. Each step writes its log, exit status and times to build/release, later steps
+# run after a failed check so that every verdict is seen, and the target fails at the end
+# if any step failed. SIGNOFF_RECORD=--record renews runs/signoff.csv from these runs.
+RELEASE_DIR = build/release
+RELEASE_SLICE_CORES ?= 3
+RELEASE_TOP_CORES ?= 7
+SIGNOFF_RECORD ?=
+RELEASE_STEPS = slice-layout signoff-agg_slice signoff-agg_slice_b0 top-layout \
+  signoff-kanawha_agg signoff-kanawha_agg_b0 own-checks own-checks-b0
+release_step = { date -u +%s > $(RELEASE_DIR)/$(1).start; $(2); echo $$? > $(RELEASE_DIR)/$(1).rc; \
+  date -u +%s > $(RELEASE_DIR)/$(1).end; } > $(RELEASE_DIR)/$(1).log 2>&1
+release_signoff = $(call release_step,signoff-$(1),$(SIGNOFF) run signoff/$(1).toml -j $(2) $(SIGNOFF_RECORD))
+release_passed = test "$$(cat $(RELEASE_DIR)/$(1).rc)" = 0 || { echo "release: step $(1) failed"; exit 1; }
+
+.PHONY: release-summary
 signoff:
-	$(MAKE) slice-place
-	$(MAKE) slice-route
-	$(MAKE) agg_slice-handoff
-	$(MAKE) top-place
-	$(MAKE) top-route
-	$(SIGNOFF) run signoff/agg_slice.toml -j $(SIGNOFF_CORES)
-	$(SIGNOFF) run signoff/kanawha_agg.toml -j $(SIGNOFF_CORES)
-	$(MAKE) floorplan-check own-checks
+	rm -rf $(RELEASE_DIR)
+	mkdir -p $(RELEASE_DIR)
+	git rev-parse HEAD > $(RELEASE_DIR)/commit
+	$(call release_step,slice-layout,$(MAKE) slice-place && $(MAKE) slice-route && $(MAKE) slice-b0)
+	$(call release_passed,slice-layout)
+	$(call release_signoff,agg_slice,$(RELEASE_SLICE_CORES)) & \
+	$(call release_signoff,agg_slice_b0,$(RELEASE_SLICE_CORES)) & \
+	$(call release_step,top-layout,$(MAKE) top-place && $(MAKE) top-route && $(MAKE) top-b0); wait
+	$(call release_passed,top-layout)
+	$(call release_signoff,kanawha_agg,$(RELEASE_TOP_CORES)) & \
+	$(call release_signoff,kanawha_agg_b0,$(RELEASE_TOP_CORES)) & wait
+	$(call release_step,own-checks,$(MAKE) floorplan-check && $(MAKE) own-checks)
+	$(call release_step,own-checks-b0,$(MAKE) own-checks-b0)
+	$(MAKE) release-summary
+
+# Each step's exit status, time and verdict; fails on a failed or missing step, and on a
+# sign-off run that ends in neither SIGNOFF PASS nor SIGNOFF OPEN
+release-summary:
+	@status=0; printf '%-24s %6s %8s  %s\n' step status minutes verdict; \
+	for step in $(RELEASE_STEPS); do \
+	  rc=$$(cat $(RELEASE_DIR)/$$step.rc 2>/dev/null) || rc=missing; \
+	  start=$$(cat $(RELEASE_DIR)/$$step.start 2>/dev/null) || start=; \
+	  end=$$(cat $(RELEASE_DIR)/$$step.end 2>/dev/null) || end=; \
+	  if [ -n "$$start" ] && [ -n "$$end" ]; then minutes=$$(( (end - start + 30) / 60 )); else minutes=-; fi; \
+	  verdict=; case $$step in signoff-*) \
+	    verdict=$$(grep -h '^SIGNOFF ' $(RELEASE_DIR)/$$step.log 2>/dev/null | tail -n 1); \
+	    case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; *) verdict="$${verdict:-no verdict}"; status=1;; esac;; \
+	  esac; \
+	  [ "$$rc" = 0 ] || status=1; \
+	  printf '%-24s %6s %8s  %s\n' $$step $$rc $$minutes "$$verdict"; \
+	done; \
+	[ $$status -eq 0 ] && echo "release: every step passed" || echo "release: a step failed or is missing"; \
+	exit $$status
 
 # Everything that continuous integration runs, in two independent halves
 ci:
@@ -194,7 +255,7 @@ flat-timing-b0:
 	$(MAKE) flat-timing FLAT_WORK=$(PROJECT_ROOT)/build/flat_b0 FLAT_MODES='b0_func b0_shift' \
 	  FLAT_TOP_NETLIST=$(ECO_TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(ECO_TOP_RESULTS)/6_final.spef \
 	  FLAT_BLOCK_NETLIST=$(ECO_SLICE_RESULTS)/6_final.v FLAT_BLOCK_SPEF=$(ECO_SLICE_RESULTS)/6_final.spef \
-	  FLAT_CHECK_ARGS='--read-hold-uncertainty-ps 10 --b0-hold-uncertainty-ps 10'
+	  FLAT_CHECK_ARGS='--read-hold-uncertainty-ps 10 --b0-hold-uncertainty-ps 10 --skew-mode b0_func'
 
 # Hold each B0 level to zero router markers and zero slack in its final report
 .PHONY: slice-b0-route-check top-b0-route-check top-b0-equivalence

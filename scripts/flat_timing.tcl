@@ -140,8 +140,9 @@ proc arrival_ps {pin} {
 }
 
 # Clock gates held open by case analysis pass no edge to the timer, so the skew and the
-# SRAM offset are measured in the functional mode only, and on built trees
-if {$mode ne "func" || $clocks ne "propagated"} {
+# SRAM offset are measured in the functional modes only (func, and B0's b0_func), and on
+# built trees
+if {$mode ni {func b0_func} || $clocks ne "propagated"} {
   puts "FLAT_DONE $label [expr {[clock seconds] - $started}] s"
   exit 0
 }
