@@ -222,8 +222,8 @@ format and the port-close timing, and found no fault in them.
      - serious
      - 15 credits a port, one for each edge of the 15-edge loop, and 15
        places of storage (14 entries and the output register) written
-       through their own enables. The top still synthesizes to 92,495
-       cells, above its 70,000-cell limit.
+       through their own enables. The top still synthesizes to 96,291
+       cells (run B14), above its 70,000-cell limit.
      - ``test=pulls`` (one port pulling every cycle at latency 14, and
        bursts after a stall), ``test=workload``
    * - F2

@@ -965,7 +965,8 @@ Top outline
        and 25.8 um west of the die's centre
    * - top cells of its own
      - about 71,000, of which 42,000 are response buffer flops
-     - 92,495 at synthesis, of which 39,360 are response buffer flops
+     - 96,291 at synthesis for run B14, of which 39,360 are response buffer
+       flops (92,495 at the first synthesis, on an earlier slice view)
 
 Requests enter along the whole west edge into the west strip, which holds
 the port registers and the 20 ingress SRAMs in two columns of ten
@@ -990,7 +991,7 @@ south from the band, asked for up to 148% of the tracks that detailed
 routing can fill, and a post-route ECO there could not close its route, so
 the strip now has 20 more track steps, 87.48 um (9,560 um2 a port). With
 the narrowed slices the die is 1.185:1. The west strip still holds the two SRAM columns with 16 um of
-rows between them for the ingress queues, whose cells take 1,450 um2. The top's 92,495 cells at synthesis exceed the specification's limit
+rows between them for the ingress queues, whose cells take 1,450 um2. The top's 96,291 cells at synthesis (run B14) exceed the specification's limit
 of 70,000 cells for the top's own cells, and that limit is not met yet. The
 clock, reset, ring and scan pins lie on the south edge under the west
 strip, where each gets a buffer at its pin and runs north through the
