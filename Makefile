@@ -257,11 +257,12 @@ flat-timing-b0:
 	  FLAT_BLOCK_NETLIST=$(ECO_SLICE_RESULTS)/6_final.v FLAT_BLOCK_SPEF=$(ECO_SLICE_RESULTS)/6_final.spef \
 	  FLAT_CHECK_ARGS='--read-hold-uncertainty-ps 10 --b0-hold-uncertainty-ps 10 --skew-mode b0_func'
 
-# Hold each B0 level to zero router markers and zero slack in its final report
+# Hold each B0 level to zero router markers and zero slack in its final report. The B0
+# slice's slack is the one that its final report reads on sign-off's extraction.
 .PHONY: slice-b0-route-check top-b0-route-check top-b0-equivalence
 slice-b0-route-check:
 	$(PYTHON) scripts/open_items.py route agg_slice_b0 --route $(ECO_SLICE_WORK)/logs/asap7/agg_slice/b0/6_0_eco.json \
-	  --report $(ECO_SLICE_WORK)/logs/asap7/agg_slice/b0/6_report.json
+	  --report $(ECO_SLICE_WORK)/logs/asap7/agg_slice/b0/6_report_extracted.json
 
 top-b0-route-check:
 	$(PYTHON) scripts/open_items.py route kanawha_agg_b0 --route $(ECO_TOP_WORK)/logs/asap7/kanawha_agg/b0/6_0_eco.json \

@@ -26,6 +26,9 @@ export ECO_HOLD_MARGIN = 6
 export ECO_HOLD_BUFFER_PERCENT = 2
 
 # Final report: extraction, both corners and the slice's clock report. The base run's
-# final trim of the SRAM clock gates is left out, since the tree is frozen.
+# final trim of the SRAM clock gates is left out, since the tree is frozen. The report
+# extracts the layout again as sign-off does and times it on that extraction.
 export POST_FINAL_REPORT_TCL = $(ECO_DIR)/final_report.tcl
 export ECO_CLOCK_REPORT = $(PROJECT_ROOT)/flow/agg_slice/clock_report.tcl
+export ECO_EXTRACT = 1
+export ECO_EXTRACT_TCL = $(PROJECT_ROOT)/flow/common/extract.tcl

@@ -126,9 +126,16 @@ Unchecked and weaknesses
   (up to 53.3 ps on the flow's parasitics), on sign-off's parasitics too, while sign-off's
   electrical check passes them. They belong to the frozen tree and are unchanged from the
   base revision.
-- The flow's final report reads setup at -6.3 ps (TNS -12.6 ps) on the clock gate checks
-  from scan_en at the write and read gates of one SRAM (bank 0, column 6), where sign-off reads +9.9 ps on the ECO's
-  layout and +9.0 ps on the base. The figure of the table is sign-off's.
+- The flow's stock final report reads setup at -6.3 ps (TNS -12.6 ps) on the clock gate
+  checks from scan_en at the write and read gates of one SRAM (bank 0, column 6), on the
+  router's own extraction and with scan_en free at the core period, a timing of no mode,
+  since scan_en changes only in shift mode (10 ns). Sign-off's functional mode holds
+  scan_en at 0. The B0 final report (``eco/final_report.tcl``) now extracts the layout
+  again with OpenROAD's extractor, as sign-off does, and reads setup with scan_en held at
+  0 and hold with it free; on this layout it reads setup +5.64 ps at an SRAM's
+  ``wdata_in[55]`` and hold +9.48 ps, against sign-off's +5.8 and +9.5 ps. The route check
+  of the B0 slice judges these (``6_report_extracted.json``). With scan_en free on the new
+  extraction, setup read -2.28 ps at the same gates.
 - No key of the frozen check covers the macros or the supply grid alone. A comparison of
   the two DEF files found the die, the 4,352 pin lines, the special nets, the 40 SRAMs,
   the 5,298 taps and the 401 clock tree cells and gates identical.
@@ -136,5 +143,6 @@ Unchecked and weaknesses
   limits' clock entries (5 ps of hold uncertainty) bind ahead of the configuration's own,
   and a run of the sdc check under the B0 configuration with the base constraints passed
   (``build/eco_slice/sdc_probe``). The B0 margins are held only by the B0 constraints.
-- Hold at FF is +9.5 ps on the slice alone. Flat timing of the top, which reads about
-  6 ps worse, was not run on the B0 slice.
+- Hold at FF is +9.5 ps on the slice alone. Flat timing of the B0 hierarchy
+  (``make flat-timing-b0``, :doc:`top-b0-eco`) reads hold at +6.0 ps with 10 ps of
+  uncertainty across the top and its four B0 slices.

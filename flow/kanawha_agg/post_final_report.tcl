@@ -15,7 +15,7 @@ set extractor [expr {[info exists ::env(EXTRACT_EXE)] ? $::env(EXTRACT_EXE) : "o
 set spef $::env(RESULTS_DIR)/6_final_rcx.spef
 puts "report: extracting $spef"
 exec env EXTRACT_DEF=$::env(RESULTS_DIR)/6_final.def EXTRACT_SPEF=$spef \
-  $extractor -no_splash -no_init -threads $::env(NUM_CORES) -exit [file join $here extract.tcl] \
+  $extractor -no_splash -no_init -threads $::env(NUM_CORES) -exit [file join $here .. common extract.tcl] \
   > $::env(LOG_DIR)/6_extract.log 2>@1
 
 # Read them into each corner, as sign-off does, so that the fast corner's hold is
