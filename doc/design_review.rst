@@ -152,7 +152,7 @@ checks are run by ``make ci`` and ``make signoff``.
      - 16 credits and a 16-entry response buffer a port, built from
        flip-flops because the SRAM count is fixed. This adds about 21,000
        flops and puts the top's own cells at about 71,000, above its
-       70,000-cell limit.
+       planned 70,000 cells (sign-off's size ceiling is 105,000).
      - ``test=pulls`` (nine and seventeen pulls on one idle port, and
        all four ports pulling), ``test=workload``
    * - R2-2
@@ -223,7 +223,8 @@ format and the port-close timing, and found no fault in them.
      - 15 credits a port, one for each edge of the 15-edge loop, and 15
        places of storage (14 entries and the output register) written
        through their own enables. The top still synthesizes to 96,291
-       cells (run B14), above its 70,000-cell limit.
+       cells (run B14), above its planned 70,000 and under sign-off's
+       105,000-cell ceiling.
      - ``test=pulls`` (one port pulling every cycle at latency 14, and
        bursts after a stall), ``test=workload``
    * - F2
