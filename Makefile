@@ -156,13 +156,15 @@ scan-order-a0:
 
 # Every level from a clean checkout to GDS, both revisions, then sign-off of all four
 # configurations and the project's checks of both revisions. The slices' sign-off runs
-# beside the top's layout, and the two tops' runs beside each other, at fixed thread
-# counts. Each step writes its log, exit status and times to build/release, later steps
-# run after a failed check so that every verdict is seen, and the target fails at the end
-# if any step failed. SIGNOFF_RECORD=--record renews runs/signoff.csv from these runs.
+# beside the top's layout. The two tops' runs go one after the other, since each holds
+# about 14 GB and two side by side outgrew the machine's 47 GB; the project's checks run
+# beside them. Thread counts are fixed. Each step writes its log, exit status and times
+# to build/release, later steps run after a failed check so that every verdict is seen,
+# and the target fails at the end if any step failed. SIGNOFF_RECORD=--record renews
+# runs/signoff.csv from these runs.
 RELEASE_DIR = build/release
 RELEASE_SLICE_CORES ?= 3
-RELEASE_TOP_CORES ?= 7
+RELEASE_TOP_CORES ?= 10
 SIGNOFF_RECORD ?=
 RELEASE_STEPS = slice-layout signoff-agg_slice signoff-agg_slice_b0 top-layout \
   signoff-kanawha_agg signoff-kanawha_agg_b0 own-checks own-checks-b0
@@ -182,10 +184,10 @@ signoff:
 	$(call release_signoff,agg_slice_b0,$(RELEASE_SLICE_CORES)) & \
 	$(call release_step,top-layout,$(MAKE) top-place && $(MAKE) top-route && $(MAKE) top-b0); wait
 	$(call release_passed,top-layout)
-	$(call release_signoff,kanawha_agg,$(RELEASE_TOP_CORES)) & \
-	$(call release_signoff,kanawha_agg_b0,$(RELEASE_TOP_CORES)) & wait
-	$(call release_step,own-checks,$(MAKE) floorplan-check && $(MAKE) own-checks)
-	$(call release_step,own-checks-b0,$(MAKE) own-checks-b0)
+	{ $(call release_step,own-checks,$(MAKE) floorplan-check && $(MAKE) own-checks); \
+	  $(call release_step,own-checks-b0,$(MAKE) own-checks-b0); } & \
+	$(call release_signoff,kanawha_agg,$(RELEASE_TOP_CORES)); \
+	$(call release_signoff,kanawha_agg_b0,$(RELEASE_TOP_CORES)); wait
 	$(MAKE) release-summary
 
 # Each step's exit status, time and verdict; fails on a failed or missing step, and on a
