@@ -302,11 +302,18 @@ Revisions and sign-off
 
 Each level of each revision is judged by the sign-off command with its own
 configuration in ``signoff/``: ``agg_slice.toml`` and ``kanawha_agg.toml``
-for A0, and ``agg_slice_b0.toml`` for the B0 slice. A level is signed off
-only when a whole run ends in SIGNOFF PASS. The README's status section says
-which levels are signed off. Every miss that is still open stands in
-``signoff/pending`` with its figure and cause. When these notes were written,
-the top of A0 was not signed off and the top of B0 was not yet built.
+for A0, ``agg_slice_b0.toml`` and ``kanawha_agg_b0.toml`` for B0. A level is
+signed off only when a whole run ends in SIGNOFF PASS. The README's status
+section says which levels are signed off, with the run of each. Every miss
+that is still open stands in ``signoff/pending`` with its figure and cause.
+
+The B0 configurations include the locked limits of A0, whose clock entries
+(5 ps of hold uncertainty) and 100 ps data transition limit bind ahead of
+B0's own. Sign-off's slack and electrical checks time the B0 layouts against
+the B0 constraints (10 ps, 75 ps), but its constraint check does not hold
+those constraints to B0's margins. If you change the B0 constraints, run
+``make flat-timing-b0``, which fails unless every hold path of the B0
+hierarchy shows 10 ps of uncertainty.
 
 
 Slice timing budget
@@ -358,6 +365,10 @@ Every target runs from the repository root.
      - the A0 top from synthesis through its post-route ECO to GDS
    * - ``make slice-b0``, ``make top-b0``
      - the B0 ECO of each level on its routed A0 database
+   * - ``make signoff``
+     - both levels of both revisions from a clean checkout, the sign-off
+       command on all four configurations and the project's checks, with
+       each step's log and status in ``build/release``
    * - ``make handoff``
      - the views of both revisions and levels into ``build/handoff``
    * - ``make agg_slice-handoff``, ``kanawha_agg-handoff``,

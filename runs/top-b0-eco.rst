@@ -122,5 +122,6 @@ Unchecked and weaknesses
   B0 slices, on the B0 constraints and the flow's own extraction) meets setup by 1.6 ps at
   SS and hold by 6.0 ps at FF in both modes, with 10 ps of uncertainty on every hold path
   it prints.
-- The top's layout was not proved against the RTL by the project's own equivalence step;
-  sign-off's equiv and rtl checks passed on it.
+- The project's equivalence step (``make top-b0-equivalence``) proves the B0 top's routed
+  netlist equal to the RTL with scan_en held at 0, the proof that CI repeats; the scan
+  chains themselves are judged by the scan flush of ``make own-checks-b0``.
