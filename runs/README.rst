@@ -192,7 +192,7 @@ slice abstract, are estimates too.
      - a962e72
    * - :doc:`top-b0-eco`
      - kanawha_agg, B0
-     - ECO to GDS, partial sign-off
+     - ECO to GDS, sign-off (SIGNOFF PASS, whole run in :doc:`clean-checkout-signoff`)
      - +3.6
      - 0
      - +6.4 (10 ps uncertainty)
@@ -200,3 +200,14 @@ slice abstract, are estimates too.
      - 0
      - not read
      - d2be3c7
+   * - :doc:`clean-checkout-signoff`
+     - both levels, A0 and B0
+     - clean checkout to GDS, sign-off of both slices and the B0 top (SIGNOFF PASS); the
+       A0 top's run stopped after 19 checks
+     - +9.0 / +5.8 (slices), +3.6 (B0 top)
+     - 0
+     - +14.5 / +9.5 (slices), +6.4 (B0 top, 10 ps uncertainty)
+     - not applicable
+     - 0
+     - 6,337 / 6,338 (slices), 32,485 (B0 top)
+     - f3b31df

@@ -107,12 +107,10 @@ transition repair's buffers and the setup repair met.
 Unchecked and weaknesses
 ------------------------
 
-- A second partial run (``build/signoff/b0_top_more``) passed structure, placement,
-  equiv, rtl, grid, crossings, macros, parasitics and corners. Its clocks, sdc,
-  constrained and exceptions checks had not ended when this record was written. Bench,
-  coverage, mutants, gatesim, routing, power, ir, drc, lvs, levels and record were not
-  run on the B0 top. The levels check will fail while the B0 slice's whole run fails its
-  record check.
+- The partial runs above were followed by a whole sign-off run of the same layout,
+  rebuilt exactly from a clean checkout (:doc:`clean-checkout-signoff`): SIGNOFF PASS,
+  30 checks, DRC, LVS, routing, bench, mutants, gatesim, levels and goals included, with
+  setup +3.6 ps, hold +6.4 ps, static drop 1.70% on the worst rail and 730.7 mW.
 - Sign-off's sdc check holds the constraints only to the base margins, since the locked
   limits' clock entries bind ahead of the configuration's own (see :doc:`slice-b0-eco`).
 - The flow's final report reads two clock gate inputs of the ingress SRAMs over the 50 ps

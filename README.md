@@ -21,52 +21,60 @@ are in `doc/integration.rst`.
 
 Sign-off is the `signoff` command; only its verdict SIGNOFF PASS counts as signed off.
 
-- A0 slice: signed off. Its whole sign-off run on the 62% outline ends in SIGNOFF PASS
-  (`runs/slice-a0-third-pass.rst`).
-- A0 top: run B14 (`runs/top-a0-closure.rst`) meets setup and hold, the flow's final
-  report agrees with sign-off within 2 ps, and every project check passes on it.
-  Its whole sign-off run ends in SIGNOFF PASS (29 checks, DRC and LVS included), so A0
-  is signed off at both levels.
-- B0 slice and top: the ECOs keep within their 3% added and 2% moved, with setup and hold
-  met at sign-off on B0's constraints, and both B0 netlists are proved equal to the RTL
-  (`runs/slice-b0-eco.rst`, `runs/top-b0-eco.rst`). The B0 slice's whole sign-off run ends in
-  SIGNOFF PASS. The B0 top has had
-  only part of its sign-off checks (frozen, electrical, slack, goals and the checks of the
-  design and layout structure); its whole run is not made. The sign-off configurations of
-  B0 cannot hold their constraints to B0's margins, since the locked A0 limits bind first;
-  that stands in `signoff/pending` with the project's stand-in checks.
-- Not done: `make signoff` from a clean checkout has not been run on these layouts, so
-  release 1.0 is not stated.
+- A0 slice: signed off. Its whole sign-off run ends in SIGNOFF PASS on the 62% outline
+  (`runs/slice-a0-third-pass.rst`), and again from a clean checkout of commit f3b31df
+  (`runs/clean-checkout-signoff.rst`).
+- A0 top: signed off. Run B14's whole sign-off run ends in SIGNOFF PASS (29 checks, DRC
+  and LVS included; `runs/top-a0-closure.rst`). The clean checkout rebuilt the same
+  layout (the same final DEF); its own sign-off run there was stopped after 19 passed
+  checks, when the machine's memory could not hold it beside the B0 top's run.
+- B0 slice: signed off. The ECO adds 19 cells and moves none, and its whole sign-off run
+  ends in SIGNOFF PASS, from the clean checkout too (`runs/slice-b0-eco.rst`).
+- B0 top: signed off. The ECO adds 271 cells and moves 3 of 182,714, and its whole
+  sign-off run on the clean checkout's build ends in SIGNOFF PASS (30 checks, DRC and LVS
+  included; `runs/clean-checkout-signoff.rst`, `runs/top-b0-eco.rst`).
+- Both revisions pass the project's checks (flat timing and skew across the hierarchy,
+  hold buffers, SLVT share, utilization, scan flushes and the four-state reset run) on
+  the clean checkout's layouts, and both B0 netlists are proved equal to the RTL.
+- Open: sign-off's configurations of B0 cannot hold the B0 constraints to B0's margins,
+  since the locked A0 limits bind first; that stands in `signoff/pending` as a tool row,
+  with `make flat-timing-b0` and the ECOs' own transition count standing in.
+- Not done: release 1.0 is not stated. `make signoff` of commit f3b31df ran the two top
+  sign-offs side by side and the machine's memory limit killed one; the target now runs
+  them one after the other, and no whole run of it has been made (about 5.6 hours from these runs' times).
 
-The RTL is frozen at commit 3792c5d (see the specification, section RTL freeze). Open items
-stand in `signoff/pending`, which holds no row of A0.
+The RTL is frozen at commit 3792c5d (see the specification, section RTL freeze).
 
 ## Targets
 
 Figures of A0 come from the layouts of commit b643c67 (slice of commit 92c0f33), those of
-B0 from commit d2be3c7 (ECOs on those layouts); each line names its run.
+B0 from commit d2be3c7 (ECOs on those layouts); each line names its run. The clean checkout
+of commit f3b31df rebuilt all four layouts exactly (the same final DEF files), and the
+B0 top's sign-off figures are from its whole run there (`runs/clean-checkout-signoff.rst`).
 
 | Target | Specification | A0 slice | A0 top | B0 slice | B0 top |
 |---|---|---|---|---|---|
-| core clock, setup at SS | 851 ps | +9.0 ps (sign-off) | +12.0 ps (sign-off), +12.7 ps (flat timing) | +5.8 ps (sign-off) | +3.6 ps (sign-off), +1.6 ps (flat timing of the B0 hierarchy) |
+| core clock, setup at SS | 851 ps | +9.0 ps (sign-off) | +12.0 ps (sign-off), +12.7 ps (flat timing) | +5.8 ps (sign-off) | +3.6 ps (sign-off, whole run), +1.6 ps (flat timing of the B0 hierarchy) |
 | hold at FF | 5 ps uncertainty (A0), 10 ps (B0) | +14.5 ps (sign-off) | +10.8 ps (sign-off), +8.9 ps (flat timing) | +9.5 ps with 10 ps (sign-off) | +6.4 ps with 10 ps (sign-off) |
 | hold with B0's 10 ps in flat timing | at least 0 (DR-9) | | +3.9 ps, both modes | | +6.0 ps, both modes (B0 hierarchy) |
 | data transition | 100 ps (A0), 75 ps (B0) | 81.0 ps worst at SS | 0 pins over at sign-off's SS | 66.5 ps worst | 0 pins over 75 ps |
-| clock transition | 50 ps | 23.5 ps at a register clock pin (TT) | 34.3 ps at a register clock pin; 2 SRAM clock gate inputs at 53.2 and 50.7 ps in the flow's report, which sign-off passes | frozen | frozen |
-| core-domain skew | 120 ps across the hierarchy | | 89.0 ps at SS, 52.9 ps at FF (flat timing) | | |
-| hold buffers | under 7% of cell area | 2.48% | 2.41% | | |
-| SLVT share | at most 25% | 0% | 0% | | |
-| slice utilization | 62% (61 to 63%) | 62.12% of a 28,535 um2 die | | | |
+| clock transition | 50 ps | 23.5 ps at a register clock pin (TT) | 34.3 ps at a register clock pin; 2 SRAM clock gate inputs at 53.2 and 50.7 ps in the flow's report, which sign-off passes | frozen | frozen; sign-off's clock slew 29.4 ps (TT) |
+| core-domain skew | 120 ps across the hierarchy | | 89.0 ps at SS, 52.9 ps at FF (flat timing) | | 89.0 ps at SS, 52.9 ps at FF (flat timing of the B0 hierarchy) |
+| hold buffers | under 7% of cell area | 2.48% | 2.41% | 2.48% | 2.41% |
+| SLVT share | at most 25% | 0% | 0% | 0% | 0% |
+| slice utilization | 62% (61 to 63%) | 62.12% of a 28,535 um2 die | | 62.13% | |
 | channels | at most 12 um, plain | | 11.52 um, blocked to cells and signals | | |
 | top aspect ratio | about 1.2:1 | | 524.088 x 442.16 um, 1.185:1 | | |
-| static IR drop | 0.6% slice, 2.4% top | 0.317% VDD, 0.329% VSS | 1.23% VDD, 1.70% VSS (sign-off, 238-bump map) | | |
+| static IR drop | 0.6% slice, 2.4% top | 0.317% VDD, 0.329% VSS | 1.23% VDD, 1.70% VSS (sign-off, 238-bump map) | 0.329% worst rail | 1.70% worst rail (sign-off) |
 | ECO cells added / moved | at most 3% / 2% of the routed A0 cells | | | 19 / 0 of 48,998 | 271 / 3 of 182,714 |
 | throughput | 75 G elements/s | 75.206 (bench, `FIGURE peak_gelem_per_s`) | | | |
 | pull latency and rate | 16 cycles, one pull a cycle a port | 14 cycles, 1.000 a cycle (bench) | | | |
 | cells at synthesis | about 30,000 a slice, top under 105,000 | 29,693 | 96,291 | | |
 
 Runs: A0 slice `runs/slice-a0-third-pass.rst`; A0 top `runs/top-a0-closure.rst` (B14);
-B0 `runs/slice-b0-eco.rst` and `runs/top-b0-eco.rst`; the bench figures are from the bench
+B0 `runs/slice-b0-eco.rst` and `runs/top-b0-eco.rst`; the B0 columns' hold buffers, SLVT,
+utilization and skew are from `make own-checks-b0` and the B0 top's whole sign-off run
+from `runs/clean-checkout-signoff.rst`; the bench figures are from the bench
 runs `test=workload` and `test=pulls` (commit b5d7641). Figures that rest on the SRAMs'
 typical-only views are estimates.
 
@@ -96,8 +104,10 @@ floorplan check, flat timing and skew across the hierarchy, the cell mix check, 
 flush of both levels and the four-state reset run. A miss of one of the project's checks
 passes only where `signoff/pending` lists it, and a listed row that no longer misses fails.
 
-`make signoff` rebuilds every level from a clean checkout to GDS and runs the sign-off
-command on both levels and all of the project's checks; it runs outside CI. `make handoff`
+`make signoff` rebuilds both levels of both revisions from a clean checkout to GDS, runs
+the sign-off command on all four configurations in `signoff/` and the project's checks of
+both revisions, and sums up each step's status and time (`make release-summary`); it runs
+outside CI. `make handoff`
 writes the hand-off views of both revisions and levels into `build/handoff`, and `make
 flat-timing-b0` times the B0 hierarchy flat.
 
