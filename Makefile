@@ -157,7 +157,7 @@ scan-order-a0:
 # Every level from a clean checkout to GDS, both revisions, then sign-off of all four
 # configurations and the project's checks of both revisions. The slices' sign-off runs
 # beside the top's layout. The two tops' runs go one after the other, since each holds
-# about 14 GB and two side by side outgrew the machine's 47 GB; the project's checks run
+# up to about 20 GB and two side by side outgrew the machine's 47 GB; the project's checks run
 # beside them. Thread counts are fixed. Each step writes its log, exit status and times
 # to build/release, later steps run after a failed check so that every verdict is seen,
 # and the target fails at the end if any step failed. SIGNOFF_RECORD=--record renews
