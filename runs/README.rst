@@ -211,3 +211,14 @@ slice abstract, are estimates too.
      - 0
      - 6,337 / 6,338 (slices), 32,485 (B0 top)
      - f3b31df
+   * - :doc:`release-1.0`
+     - both levels, A0 and B0
+     - clean checkout to GDS, sign-off of all four configurations (SIGNOFF PASS on each), one
+       run of ``make signoff``
+     - +9.0 / +5.8 (slices), +12.0 / +3.6 (tops)
+     - 0
+     - +14.5 / +9.5 (slices), +10.8 / +6.4 (tops); B0 at 10 ps uncertainty
+     - not applicable
+     - 0
+     - 6,337 / 6,338 (slices), 32,469 / 32,485 (tops)
+     - 23c30f8

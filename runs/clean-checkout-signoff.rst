@@ -5,7 +5,8 @@ This is the run of ``make signoff`` that was to be release 1.0. It rebuilt every
 and both revisions from a clean clone of commit f3b31df into an empty build folder, and
 signed off both slices and the B0 top from that build. It did not end as one run: its
 two top sign-offs side by side outgrew the machine's memory, so release 1.0 is not
-stated (see `What this run does not show`_).
+stated (see `What this run does not show`_). Release 1.0 rests on a later whole run of the
+fixed target, from commit 23c30f8 (:doc:`release-1.0`).
 
 What was run
 ------------

@@ -21,36 +21,37 @@ are in `doc/integration.rst`.
 
 Sign-off is the `signoff` command; only its verdict SIGNOFF PASS counts as signed off.
 
-- A0 slice: signed off. Its whole sign-off run ends in SIGNOFF PASS on the 62% outline
-  (`runs/slice-a0-third-pass.rst`), and again from a clean checkout of commit f3b31df
-  (`runs/clean-checkout-signoff.rst`).
-- A0 top: signed off. Run B14's whole sign-off run ends in SIGNOFF PASS (29 checks, DRC
-  and LVS included; `runs/top-a0-closure.rst`). The clean checkout rebuilt the same
-  layout (the same final DEF); its own sign-off run there was stopped after 19 passed
-  checks, when the machine's memory could not hold it beside the B0 top's run.
-- B0 slice: signed off. The ECO adds 19 cells and moves none, and its whole sign-off run
-  ends in SIGNOFF PASS, from the clean checkout too (`runs/slice-b0-eco.rst`).
-- B0 top: signed off. The ECO adds 271 cells and moves 3 of 182,714, and its whole
-  sign-off run on the clean checkout's build ends in SIGNOFF PASS (30 checks, DRC and LVS
-  included; `runs/clean-checkout-signoff.rst`, `runs/top-b0-eco.rst`).
+Release 1.0 is commit 23c30f8. From a clean checkout of it, one run of `make signoff`
+rebuilt both levels of both revisions to GDS, the ECOs included, and ended with every
+step passed: the sign-off command gave SIGNOFF PASS on all four configurations, and the
+project's checks of both revisions pass (`runs/release-1.0.rst`, 5 h 52 min). Later commits
+change documents and comments only.
+
+- A0 slice: signed off, SIGNOFF PASS (28 checks) in the release run, as on the 62%
+  outline before (`runs/slice-a0-third-pass.rst`).
+- A0 top: signed off, SIGNOFF PASS (29 checks, DRC and LVS included) in the release
+  run; its layout is that of run B14 (`runs/top-a0-closure.rst`), the same final DEF.
+- B0 slice: signed off, SIGNOFF PASS (29 checks) in the release run. The ECO adds 19
+  cells and moves none (`runs/slice-b0-eco.rst`).
+- B0 top: signed off, SIGNOFF PASS (30 checks, DRC and LVS included) in the release
+  run. The ECO adds 271 cells and moves 3 of 182,714 (`runs/top-b0-eco.rst`).
 - Both revisions pass the project's checks (flat timing and skew across the hierarchy,
   hold buffers, SLVT share, utilization, scan flushes and the four-state reset run) on
-  the clean checkout's layouts, and both B0 netlists are proved equal to the RTL.
+  the release run's layouts, both B0 netlists are proved equal to the RTL, and `make
+  handoff` built every view of both revisions and levels from the release run's build.
 - Open: sign-off's configurations of B0 cannot hold the B0 constraints to B0's margins,
   since the locked A0 limits bind first; that stands in `signoff/pending` as a tool row,
   with `make flat-timing-b0` and the ECOs' own transition count standing in.
-- Not done: release 1.0 is not stated. `make signoff` of commit f3b31df ran the two top
-  sign-offs side by side and the machine's memory limit killed one; the target now runs
-  them one after the other, and no whole run of it has been made (about 5.6 hours from these runs' times).
 
 The RTL is frozen at commit 3792c5d (see the specification, section RTL freeze).
 
 ## Targets
 
 Figures of A0 come from the layouts of commit b643c67 (slice of commit 92c0f33), those of
-B0 from commit d2be3c7 (ECOs on those layouts); each line names its run. The clean checkout
-of commit f3b31df rebuilt all four layouts exactly (the same final DEF files), and the
-B0 top's sign-off figures are from its whole run there (`runs/clean-checkout-signoff.rst`).
+B0 from commit d2be3c7 (ECOs on those layouts); each line names its run. The release run
+of commit 23c30f8 rebuilt all four layouts exactly (the same final DEF files), and the
+figures marked sign-off are those of its four sign-off runs (`runs/release-1.0.rst`),
+which read the same values as the earlier runs of these layouts.
 
 | Target | Specification | A0 slice | A0 top | B0 slice | B0 top |
 |---|---|---|---|---|---|
@@ -73,8 +74,8 @@ B0 top's sign-off figures are from its whole run there (`runs/clean-checkout-sig
 
 Runs: A0 slice `runs/slice-a0-third-pass.rst`; A0 top `runs/top-a0-closure.rst` (B14);
 B0 `runs/slice-b0-eco.rst` and `runs/top-b0-eco.rst`; the B0 columns' hold buffers, SLVT,
-utilization and skew are from `make own-checks-b0` and the B0 top's whole sign-off run
-from `runs/clean-checkout-signoff.rst`; the bench figures are from the bench
+utilization and skew are from `make own-checks-b0`, and every sign-off figure is from the
+release run (`runs/release-1.0.rst`); the bench figures are from the bench
 runs `test=workload` and `test=pulls` (commit b5d7641). Figures that rest on the SRAMs'
 typical-only views are estimates.
 
