@@ -12,7 +12,7 @@ EQCHECK_MEMORY ?= 16
 
 # Project folders, from the repository root
 EQCHECK_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
-EQCHECK_WORK ?= $(EQCHECK_ROOT)/build/eqcheck
+EQUIVALENCE_WORK ?= $(EQCHECK_ROOT)/build/eqcheck
 EQCHECK_RTL ?= $(wildcard $(EQCHECK_ROOT)/rtl/*.sv)
 EQCHECK_JOB = $(EQCHECK_PYTHON) $(EQCHECK_ROOT)/tools/eqcheck_job.py
 
@@ -59,8 +59,8 @@ equivalence-$(1):
 	@test -n "$$(NETLIST)" || { echo "eqcheck: give NETLIST=netlist.v or NETLIST=layout.odb"; exit 4; }
 	@test -f "$$(NETLIST)" || { echo "eqcheck: $$(NETLIST) is missing"; exit 4; }
 	@set -e; \
-	mkdir -p $$(EQCHECK_WORK)/$(1); \
-	work=$$$$(realpath $$(EQCHECK_WORK)/$(1)); \
+	mkdir -p $$(EQUIVALENCE_WORK)/$(1); \
+	work=$$$$(realpath $$(EQUIVALENCE_WORK)/$(1)); \
 	rm -rf $$$$work/in $$$$work/reference $$$$work/netlist $$$$work/eqcheck.out $$$$work/eqcheck.log \
 	  $$$$work/report.json $$$$work/summary.txt $$$$work/difference.vcd $$$$work/layout; \
 	mkdir -p $$$$work/reference $$$$work/netlist; \
