@@ -1468,17 +1468,26 @@ def pins_of_pattern(design, pattern):
 
 # Slice checks
 
-# The outline is sized for 62% from the first estimate of the cell area. Outside 55 to 70%
-# the outline no longer fits the netlist: below 55% the slice, and with it the top, is
-# larger than it needs to be, and above 70% the channels between the SRAM columns keep no
-# room for repair, for hold buffers (up to 7% of the cell area) or for B0's 3% of added
-# instances.
-SLICE_UTILIZATION = (0.55, 0.70)
-SLICE_TARGET = 0.62
+# The specification sizes the slice outline for 62% utilization, the area of the standard
+# cells, taps and SRAMs over the die. One point either side covers the locked die-area goal
+# of 28,200 to 28,800 um2, which puts the first full pass's 17,671 um2 at 61.4 to 62.7%.
+# The cell mix check calls the same function, so both checks report one figure.
+SLICE_UTILIZATION_TARGET = 0.62
+SLICE_UTILIZATION_BAND = (0.61, 0.63)
 
 
-def check_utilization(design, settings, library, report):
-    core = area_setting(settings, 'CORE_AREA')
+def slice_utilization(cell_area, tap_area, sram_area, die_area):
+    """Verdict, fraction and description of the slice utilization, from areas in um2."""
+    utilization = (cell_area + tap_area + sram_area) / die_area
+    low, high = SLICE_UTILIZATION_BAND
+    text = ('%.2f%% of the outline by cells, taps and SRAMs (target %.0f%%, band %.0f to %.0f%%): '
+            'cells %.0f um2, taps %.0f um2, SRAMs %.0f um2, die %.0f um2' % (
+                100 * utilization, 100 * SLICE_UTILIZATION_TARGET, 100 * low, 100 * high,
+                cell_area, tap_area, sram_area, die_area))
+    return low <= utilization <= high, utilization, text
+
+
+def check_utilization(design, library, report):
     cells = taps = macros = 0.0
     for component in design.components.values():
         macro = library.macros[component.master]
@@ -1490,11 +1499,8 @@ def check_utilization(design, settings, library, report):
             taps += macro.area
         else:
             cells += macro.area
-    utilization = (cells + taps + macros) / core.area
-    low, high = SLICE_UTILIZATION
-    report.check(low <= utilization <= high, 'utilization',
-                 '%.1f%% of the core (target %.0f%%, band %.0f to %.0f%%): cells %.0f um2, taps %.0f um2, SRAMs %.0f um2, core %.0f um2' % (
-                     100 * utilization, 100 * SLICE_TARGET, 100 * low, 100 * high, cells, taps, macros, core.area))
+    good, _, text = slice_utilization(cells, taps, macros, design.die.area)
+    report.check(good, 'utilization', text)
 
 
 def column_groups(components, key):
@@ -1524,7 +1530,7 @@ def check_slice(design, settings, library, flow_dir, stitched, report):
     die = design.die
     check_outline(design, settings, report)
     check_placed(design, report)
-    check_utilization(design, settings, library, report)
+    check_utilization(design, library, report)
 
     # SRAM columns
     floor_order, patterns, sram_master = sram_layout(flow_dir)

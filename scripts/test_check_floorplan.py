@@ -224,7 +224,7 @@ def slice_layout(stitched=True):
         return (east, east + channel / 2.0) if position % 2 == 0 else (west - channel / 2.0, west)
 
     cell_area = 1.62 * 0.27
-    needed = (floorplan.SLICE_TARGET * core.area - 40 * sram.area) / cell_area
+    needed = (floorplan.SLICE_UTILIZATION_TARGET * die.area - 40 * sram.area) / cell_area
     count = int(needed / 18)
     groups = []
     for position, kind in enumerate(floor_order):
@@ -547,6 +547,30 @@ def test_slice_low_utilization(capsys, tmp_path):
     code, results, _ = run(capsys, tmp_path, 'agg_slice', layout)
     assert code == 1
     assert failed(results) == {'utilization'}
+
+
+def outline_utilization(output):
+    return float(re.search(r'([0-9.]+)% of the outline', output).group(1))
+
+
+def test_slice_utilization_below_band(capsys, tmp_path):
+    layout = slice_layout()
+    for name in [name for name in layout.components if '.logic_' in name][::8]:
+        del layout.components[name]
+    code, results, output = run(capsys, tmp_path, 'agg_slice', layout)
+    assert code == 1
+    assert failed(results) == {'utilization'}
+    assert 55.0 < outline_utilization(output) < 61.0
+
+
+def test_slice_utilization_above_band(capsys, tmp_path):
+    layout = slice_layout()
+    for name in [name for name in layout.components if '.logic_' in name][::6]:
+        layout.components[name + '_copy'] = list(layout.components[name])
+    code, results, output = run(capsys, tmp_path, 'agg_slice', layout)
+    assert code == 1
+    assert failed(results) == {'utilization'}
+    assert 63.0 < outline_utilization(output) < 70.0
 
 
 def test_slice_plain_flop(capsys, tmp_path):
