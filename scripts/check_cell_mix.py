@@ -8,7 +8,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from check_floorplan import Library, ReadError, read_lef  # noqa: E402
+from check_floorplan import Library, ReadError, read_lef, slice_utilization  # noqa: E402
 
 FLOW_HOME = os.environ.get('FLOW_HOME', '/opt/orfs/flow')
 PLATFORM_LEF = os.path.join(FLOW_HOME, 'platforms', 'asap7', 'lef')
@@ -30,7 +30,6 @@ SLVT_CELL = re.compile(r'_SL$')
 
 COMPONENT = re.compile(r'^\s*-\s+(\S+)\s+(\S+)')
 DIEAREA = re.compile(r'^DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*;')
-ROW = re.compile(r'^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)')
 
 
 def progress(text):
@@ -38,12 +37,11 @@ def progress(text):
 
 
 def read_def(path):
-    """Units, die, rows and components of a DEF; nets and wires are skipped."""
+    """Die area and components of a DEF; rows, nets and wires are skipped."""
     if not os.path.isfile(path):
         raise ReadError('%s: no such DEF file' % path)
     units = None
     die = None
-    rows = []
     components = []
     declared = None
     inside = False
@@ -66,11 +64,6 @@ def read_def(path):
                 if not match:
                     raise ReadError('%s: DIEAREA is not a rectangle: %s' % (path, line.strip()))
                 die = [int(value) for value in match.groups()]
-            elif line.startswith('ROW '):
-                match = ROW.match(line)
-                if not match:
-                    raise ReadError('%s: cannot read %s' % (path, line.strip()))
-                rows.append((match.group(1), int(match.group(4)), int(match.group(5))))
             elif line.startswith('COMPONENTS '):
                 declared = int(line.split()[1])
                 inside = True
@@ -84,7 +77,7 @@ def read_def(path):
     if declared != len(components):
         raise ReadError('%s: declares %d components and holds %d' % (path, declared, len(components)))
     die_area = (die[2] - die[0]) * (die[3] - die[1]) / float(units * units)
-    return die_area, rows, components
+    return die_area, components
 
 
 class Mix:
@@ -149,18 +142,8 @@ def tally(components, library):
     return mix
 
 
-def row_area(rows, library):
-    total = 0.0
-    for site, columns, lines in rows:
-        if site not in library.sites:
-            raise ReadError('no LEF SITE %s' % site)
-        width, height = library.sites[site]
-        total += columns * width * lines * height
-    return total
-
-
 def check(level, design, library, options):
-    die_area, rows, components = design
+    die_area, components = design
     mix = tally(components, library)
     misses = []
 
@@ -188,19 +171,9 @@ def check(level, design, library, options):
     if options.utilization:
         if mix.macros == 0:
             raise ReadError('no SRAM to count into the utilization')
-        rows_area = row_area(rows, library)
-        if rows_area <= 0:
-            raise ReadError('no rows to count the standard-cell utilization against')
-        outline = 100.0 * (mix.cell_area + mix.tap_area + mix.macro_area) / die_area
-        in_rows = 100.0 * (mix.cell_area + mix.tap_area) / rows_area
-        print('UTILIZATION %s outline_pct=%.2f rows_pct=%.2f die_um2=%.1f rows_um2=%.1f' % (
-            level, outline, in_rows, die_area, rows_area), flush=True)
-        low = options.utilization_pct - options.utilization_tolerance_pct
-        high = options.utilization_pct + options.utilization_tolerance_pct
-        judge(low <= outline <= high, 'utilization',
-              '%.2f%% of the outline by cells, taps and SRAMs (target %.0f%%, %.0f to %.0f%%); '
-              'standard cells fill %.2f%% of the rows beside the SRAMs and their halos' % (
-                  outline, options.utilization_pct, low, high, in_rows))
+        good, utilization, text = slice_utilization(mix.cell_area, mix.tap_area, mix.macro_area, die_area)
+        print('UTILIZATION %s outline_pct=%.2f die_um2=%.1f' % (level, 100.0 * utilization, die_area), flush=True)
+        judge(good, 'utilization', text)
     return misses
 
 
@@ -212,8 +185,6 @@ def main(arguments=None):
     parser.add_argument('--utilization', action='store_true', help='also judge the utilization (the slice)')
     parser.add_argument('--hold-limit-pct', type=float, default=7.0)
     parser.add_argument('--slvt-limit-pct', type=float, default=25.0)
-    parser.add_argument('--utilization-pct', type=float, default=62.0)
-    parser.add_argument('--utilization-tolerance-pct', type=float, default=1.0)
     options = parser.parse_args(arguments)
 
     try:
@@ -224,7 +195,7 @@ def main(arguments=None):
             read_lef(path, library)
         progress('reading %s' % options.def_file)
         design = read_def(options.def_file)
-        progress('%d components' % len(design[2]))
+        progress('%d components' % len(design[1]))
         misses = check(options.level, design, library, options)
     except ReadError as error:
         print('FAIL %s cell mix check: cannot read its inputs: %s' % (options.level, error), flush=True)

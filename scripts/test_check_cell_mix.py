@@ -103,6 +103,13 @@ def test_utilization_off_target_fails(tmp_path, capsys):
     assert 'FAIL agg_slice utilization' in capsys.readouterr().out
 
 
+def test_utilization_over_band_fails(tmp_path, capsys):
+    components = base(srams=4)
+    path = write_def(tmp_path / 'util.def', components, die=die_for(0.635, components))
+    assert run(path, '--utilization') == 1
+    assert 'FAIL agg_slice utilization: 63.50% of the outline' in capsys.readouterr().out
+
+
 def test_utilization_without_srams_cannot_pass(tmp_path):
     assert run(write_def(tmp_path / 'util.def', base()), '--utilization') == 2
 

@@ -11,6 +11,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 REPOSITORY = os.path.dirname(HERE)
 sys.path.insert(0, HERE)
 
+import check_cell_mix  # noqa: E402
 import check_floorplan as floorplan  # noqa: E402
 
 CASES = os.path.join(REPOSITORY, 'tests', 'cases', 'floorplan')
@@ -571,6 +572,18 @@ def test_slice_utilization_above_band(capsys, tmp_path):
     assert code == 1
     assert failed(results) == {'utilization'}
     assert 63.0 < outline_utilization(output) < 70.0
+
+
+def test_slice_utilization_matches_cell_mix(capsys, tmp_path):
+    path = tmp_path / 'agg_slice.def'
+    path.write_text(slice_layout().text())
+    floorplan.main(['agg_slice', str(path)])
+    floorplan_output = capsys.readouterr().out
+    check_cell_mix.main(['agg_slice', str(path), '--utilization'])
+    cell_mix_output = capsys.readouterr().out
+    assert 'PASS     utilization' in floorplan_output
+    assert 'PASS agg_slice utilization' in cell_mix_output
+    assert outline_utilization(floorplan_output) == outline_utilization(cell_mix_output)
 
 
 def test_slice_plain_flop(capsys, tmp_path):
