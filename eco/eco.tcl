@@ -1,6 +1,7 @@
 # Revision B0 ECO on a routed level
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [file normalize [info script]]] .. scripts clock_net_pins.tcl]
 
 # Start from the routed base layout, timed with the B0 constraints
 set from $::env(ECO_FROM)
@@ -19,7 +20,11 @@ foreach corner {slow fast} {
 }
 
 # Report setup at the slow corner, hold at both, and the pins over their transition
-# limits, data pins (75 ps) apart from clock pins (50 ps)
+# limits: data pins over 75 ps from the limit report, and clock pins over 50 ps at the
+# slow corner, every pin of the clock networks counted as the clock net check counts
+# them. Note that this session times the base layout's own parasitics, on which clock
+# pins can read faster than on sign-off's extraction, so the clock net check on
+# sign-off's extraction is the one that judges.
 proc eco_report {label} {
   foreach {corner kind check} {slow max setup slow min hold fast min hold} {
     set path [lindex [find_timing_paths -path_delay $kind -scenes $corner -sort_by_slack] 0]
@@ -30,7 +35,7 @@ proc eco_report {label} {
     [expr {[sta::total_negative_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd min] * 1e12}]]
   with_output_to_variable text {report_check_types -max_slew -violators -digits 2}
   set data [regexp -all -line {^\S+\s+75\.00\s} $text]
-  set clock [regexp -all -line {^\S+\s+50\.00\s} $text]
+  set clock [clock_pins_over 50.0 slow]
   puts "eco: $label $data data pins over 75 ps, $clock clock pins over 50 ps"
 }
 eco_report before
