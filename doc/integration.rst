@@ -255,6 +255,20 @@ Every minimum delay is 0. The raw resets and scan_en are bounded by one
 period of their clock (scan_en by one shift period) instead of a budget.
 
 
+Clock insertion delay
+=====================
+
+The port budgets of each level count from the mean clock arrival at that
+level's own registers, measured from its clock pin. For the budgets to hold,
+your tree must clock the registers that drive and take the block's ports
+that mean arrival after the edge reaches the block's clock pin, at every
+corner. The generated table ``doc/clock_insertion.rst`` gives the insertion
+delay of both clocks at each level, revision and corner, at the registers,
+at the SRAM clock pins and at each slice's clock pins, with the arrival that
+your port registers need and how far they may stray from it. You generate
+it again with ``make clock-insertion`` after each new layout of either
+level.
+
 Power and bumps
 ===============
 
@@ -378,6 +392,9 @@ Every target runs from the repository root.
      - ``doc/pins/agg_slice.pins`` and ``doc/pins/kanawha_agg.pins``
    * - ``make slice-budget``
      - ``doc/slice_budget.rst``, from flat timing of the routed top and slice
+   * - ``make clock-insertion``
+     - ``doc/clock_insertion.rst``, from the routed layouts of both
+       revisions and levels at SS, TT and FF
 
 ``make handoff`` builds every level that it can and fails at the end if any
 level is missing. A level whose routed results do not exist yet fails with a
