@@ -8,9 +8,9 @@ module pull_credits (
   output logic credit_available
 );
 
-  // One credit for each edge of the fifteen-edge credit loop, so a port
+  // One credit for each edge of the sixteen-edge credit loop, so a port
   // pulling every cycle never waits and leaves no standing backlog.
-  localparam logic [4:0] CreditCount = 5'd15;
+  localparam logic [4:0] CreditCount = 5'd16;
 
   logic [4:0] credits;
   logic       credits_many;
