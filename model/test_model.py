@@ -278,7 +278,7 @@ def test_one_port_keeps_its_order():
     responses = engine.run(schedule)
     assert [(item[2].tag, item[2].sums[0], item[2].versions[0]) for item in responses] \
         == [(1, 65536, 5), (2, 0, 9)]
-    assert [item[0] for item in responses] == [17, 19]
+    assert [item[0] for item in responses] == [18, 20]
 
 
 def test_port_cannot_present_twice_in_a_cycle():
@@ -318,4 +318,11 @@ def test_one_port_pulls_every_cycle_at_full_rate():
     engine = km.Engine()
     schedule = [(1, cycle, pull(cycle % 4 | (cycle << 2), worker=cycle)) for cycle in range(60)]
     responses = engine.run(schedule)
-    assert [item[0] - item[2].tag for item in responses] == [15] * 60
+    assert [item[0] - item[2].tag for item in responses] == [16] * 60
+
+
+def test_one_credit_short_of_the_loop_stalls_a_pulling_port(monkeypatch):
+    monkeypatch.setattr(km, "PULL_CREDITS", km.CREDIT_LOOP - 1)
+    schedule = [(1, cycle, pull(cycle % 4 | (cycle << 2), worker=cycle)) for cycle in range(60)]
+    with pytest.raises(km.RequestError, match="runs out of pull credits"):
+        km.Engine().run(schedule)
