@@ -17,9 +17,9 @@ def write_log(path, figures, verdict='BENCH PASS'):
     return str(path)
 
 
-def logs(tmp_path, latency='14', rate='1.000', throughput='75.206', verdict='BENCH PASS'):
+def logs(tmp_path, latency='15', rate='1.000', throughput='75.206', verdict='BENCH PASS'):
     pulls = [('pull_rate_per_cycle', rate), ('pull_latency_cycles', latency)]
-    workload = [('peak_gelem_per_s', throughput), ('steady_start_ns', '462.9'), ('pull_latency_cycles', '14')]
+    workload = [('peak_gelem_per_s', throughput), ('steady_start_ns', '462.9'), ('pull_latency_cycles', '15')]
     return [write_log(tmp_path / 'pulls.log', [item for item in pulls if item[1] is not None], verdict),
             write_log(tmp_path / 'workload.log', [item for item in workload if item[1] is not None])]
 

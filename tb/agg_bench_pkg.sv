@@ -9,7 +9,11 @@ package agg_bench_pkg;
   localparam int LANES = 16;
 
   // Pull latency in edges from the accepting edge to the port output register
-  localparam int PULL_LATENCY = 14;
+  localparam int PULL_LATENCY = 15;
+
+  // Pull credits and ingress queue entries of one port
+  localparam int PULL_CREDITS = 16;
+  localparam int QUEUE_ENTRIES = 64;
 
   // Ring latency in ring_clk edges from the sampling edge to the exit register
   localparam int RING_LATENCY = 6;

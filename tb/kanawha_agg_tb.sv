@@ -1499,6 +1499,55 @@ module kanawha_agg_tb;
     drain();
   endtask
 
+  // Stall port 0 behind a number of pulls with an update of a fresh slot after them, then
+  // pull that slot from port 1. The update needs no credit, so it reaches the slot only when
+  // every pull ahead of it found one.
+  task automatic credit_probe(int pulls_ahead);
+    int chunk;
+    logic [15:0] tag;
+    logic [655:0] old_response;
+    logic [655:0] new_response;
+    bit blocked;
+
+    blocked = (pulls_ahead > PULL_CREDITS);
+    chunk = int'({9'(random32()), 2'(1)});
+    tag = 16'hC000 + 16'(pulls_ahead);
+
+    // Clear the slot from port 1
+    push(1, make_request(OP_CLEAR, chunk_address(chunk), 16'h0, 8'd50, '0), 0);
+    drain();
+    if (slots[chunk].unknown || slots[chunk].candidate.size() != 1) fail("bench: the probe's slot is not known");
+    old_response = slots[chunk].candidate[0].response(tag);
+
+    // Hold port 0's responses and queue the pulls and the update
+    exact_mode[0] = 0;
+    resp_ready_percent[0] = 0;
+    @(negedge core_clk);
+    for (int i = 0; i < pulls_ahead; i++) begin
+      push(0, make_request(OP_PULL, chunk_address(int'({9'(random32()), 2'(i % SLICES)})), 16'(i), 8'h0, '0), 0);
+    end
+    push(0, make_request(OP_UPDATE, chunk_address(chunk), 16'hC0DE, 8'd50, moderate_elements()), 0);
+    wait_issued();
+    new_response = slots[chunk].candidate[0].response(tag);
+    if (new_response === old_response) fail("bench: the probe's update leaves its slot unchanged");
+    wait_cycles(40);
+
+    // Pull the slot from port 1, which expects the update only if it was dispatched
+    push(1, make_request(OP_PULL, chunk_address(chunk), tag, 8'h0, '0), 0);
+    while (expect_q[1].size() == 0) @(negedge core_clk);
+    if (blocked) begin
+      expect_q[1][0].candidate.delete();
+      expect_q[1][0].candidate.push_back(old_response);
+    end
+    while (expect_q[1].size() > 0) @(negedge core_clk);
+    $display("[%0.1f ns] pulls: update behind %0d stalled pulls %s", $realtime, pulls_ahead,
+             blocked ? "still waits" : "has landed");
+
+    // Release port 0
+    drain();
+    exact_mode[0] = 1;
+  endtask
+
   task automatic test_pulls();
     longint accepted_before;
     longint accepted_full;
@@ -1537,6 +1586,11 @@ module kanawha_agg_tb;
     $display("FIGURE pull_rate_per_cycle %0.3f", rate);
     drain();
 
+    // Dispatch exactly the credits behind a stalled response port
+    $display("[%0.1f ns] pulls: port 0 stalled behind %0d and %0d pulls", $realtime, PULL_CREDITS, PULL_CREDITS + 1);
+    credit_probe(PULL_CREDITS);
+    credit_probe(PULL_CREDITS + 1);
+
     // Fill port 0 behind a stalled response port
     $display("[%0.1f ns] pulls: port 0 stalled until its queue is full", $realtime);
     ready_strict = 0;
@@ -1560,9 +1614,10 @@ module kanawha_agg_tb;
     wait_cycles(150);
     accepted_full = accepted_total[0] - accepted_before;
     $display("[%0.1f ns] pulls: port 0 took %0d requests before its ready fell", $realtime, accepted_full);
-    if (accepted_full < 16 + 62 || accepted_full > 16 + 64 + 4) begin
-      fail($sformatf("port 0 took %0d requests behind a stalled response port, expected 16 credits and a 64-entry queue",
-                     accepted_full));
+    // The ready may fall with two entries free, and the input, head and prefetch registers hold more
+    if (accepted_full < PULL_CREDITS + QUEUE_ENTRIES - 2 || accepted_full > PULL_CREDITS + QUEUE_ENTRIES + 4) begin
+      fail($sformatf("port 0 took %0d requests behind a stalled response port, expected %0d credits and a %0d-entry queue",
+                     accepted_full, PULL_CREDITS, QUEUE_ENTRIES));
     end
     if (req_ready[0] !== 1'b0) fail("req0_ready rose while its queue was full");
     for (int p = 1; p < PORTS; p++) begin
