@@ -594,7 +594,7 @@ Where requests meet
        latency grows by the wait. While respP_ready has stayed high, this
        cannot happen.
    * - respP_ready stays low.
-     - Up to 15 responses wait in the port's buffer and output register,
+     - Up to 16 responses wait in the port's buffer and output register,
        and none is lost. The
        port then stops dispatching pulls, and it accepts requests until its
        queue is full.

@@ -215,9 +215,9 @@ different slices. The testbench reports the sustained rate as the line
 
 A port whose respP_ready stays high sustains one pull a cycle. A pull that
 meets no contention (an empty queue, a head granted at once and a free
-credit) shows respP_valid 14 cycles after the edge that accepted it, and its
+credit) shows respP_valid 15 cycles after the edge that accepted it, and its
 transfer completes on the next edge. The requirement is 16 cycles, which
-leaves a margin of 2. Every stage added to the path below uses up that
+leaves a margin of 1. A further stage on the path below would use up that
 margin.
 
 .. list-table:: Latency of a pull
@@ -247,40 +247,44 @@ margin.
      - slice R1 to R7
      - the slice pipeline (see Shard slice)
    * - A+12
-     - response crossbar register
-     - 4:1 selection for each port
+     - pull capture register
+     - slice outputs captured beside the slice's pins, and each slice's
+       port select decoded
    * - A+13
+     - response crossbar register
+     - wires along the band and 4:1 selection for each port
+   * - A+14
      - response buffer stage
      - buffer write
-   * - A+14
+   * - A+15
      - port output register
      - respP_valid rises
-   * - A+15
+   * - A+16
      -
      - transfer with respP_ready high, and the credit return is registered
 
 Pull credits
 ------------
 
-A port dispatches a pull only while it holds one of its 15 credits. The
+A port dispatches a pull only while it holds one of its 16 credits. The
 credit is taken on edge A+2. The response transfers out of the port on
-A+15 at the earliest, the credit return is registered on that edge and
+A+16 at the earliest, the credit return is registered on that edge and
 counted one edge later, and a pull can use the credit again for a dispatch
-on A+17. The credit loop therefore spans 15 edges, and there is exactly one
+on A+18. The credit loop therefore spans 16 edges, and there is exactly one
 credit for each of them. A port that only pulls, with respP_ready high,
-sustains one pull a cycle, every such pull meets the 14-cycle latency, and
+sustains one pull a cycle, every such pull meets the 15-cycle latency, and
 no standing backlog builds up. The eight credits first planned did not
 cover the loop (Kanawha-AGG design review, R2-1). More credits than the
-loop do not help either. With 16, responses held back by respP_ready leave
-a standing occupancy in the buffer, which lengthens every later pull
-(Kanawha-AGG design review, F1).
+loop do not help either. With one more, responses held back by
+respP_ready leave a standing occupancy in the buffer, which lengthens
+every later pull (Kanawha-AGG design review, F1).
 
 The slices never stall and their latency is fixed, so the response
-crossbar cannot hold a response back. Each port therefore stores up to 15
-responses, one for each credit, in a buffer of 14 entries and the port
+crossbar cannot hold a response back. Each port therefore stores up to 16
+responses, one for each credit, in a buffer of 15 entries and the port
 output register. The entries are written through their own enables and
 read through a one-hot select. While respP_ready is low, responses collect
-in the buffer. Once the 15 credits are in use, the next pull waits at the
+in the buffer. Once the 16 credits are in use, the next pull waits at the
 head and blocks the port's later requests until a response leaves.
 
 Errors
@@ -479,8 +483,9 @@ Top level
        choosing among the queue heads by chunk address bits [1:0], and the
        transit stage toward the slices
    * - response crossbar
-     - one 4:1 multiplexer for each port, a response buffer of 14 entries
-       for each port, and the pull credits (15 a port)
+     - a pull capture register for each slice, one 4:1 multiplexer for
+       each port, a response buffer of 15 entries for each port, and the
+       pull credits (16 a port)
    * - top ring node
      - top status, the request error counters, and the ring's entry and
        exit
@@ -490,6 +495,19 @@ Top level
 The responses for one port never arrive in the same cycle, because each
 port dispatches at most one pull a cycle and every slice has the same fixed
 latency. The response crossbar therefore needs no arbiter.
+
+Each slice's pull word (tag, versions and sums, 656 bits) is captured in a
+pull capture register placed beside the slice's pins, through a clock gate
+enabled by pull_valid. The decoded select of each port (pull_valid with
+pull_port equal to the port) is registered beside it and cleared by the
+logic reset. The 4:1 selection, the response crossbar register and its
+clock gate then work from the captured word and selects one cycle later.
+Without this stage, the wire of up to about 330 um from the western
+slices' pins and the select decode, which fans out to 656 AND-OR cells a
+port, shared the cycle after the slice's R7 with the slice's own output
+path. In flat timing of run B14 at SS the two parts of u_slice2/pull_sums
+came to 305 ps and 568 ps, 873 ps against the 826 ps that the period
+leaves after setup uncertainty.
 
 
 Shard slice
@@ -965,23 +983,26 @@ Top outline
        and 25.8 um west of the die's centre
    * - top cells of its own
      - about 71,000, of which 42,000 are response buffer flops
-     - 96,291 at synthesis for run B14, of which 39,360 are response buffer
-       flops (92,495 at the first synthesis, on an earlier slice view)
+     - 104,565 at synthesis of commit 1cd4782 (104,327 on the slice view
+       before it), of which 41,984 are response buffer flops and 2,640
+       pull capture flops (96,291 for run B14, without the pull capture
+       stage and with 14 entries a port, and 92,495 at the first
+       synthesis, on an earlier slice view)
 
 Requests enter along the whole west edge into the west strip, which holds
 the port registers and the 20 ingress SRAMs in two columns of ten
 (10 x 28.0 = 280 um tall). The queue heads feed the request crossbar at the
 west end of the band. The response crossbar sits in the east half of the
 band, and the response buffers and port registers in the east strip, with
-the response pins spread along the whole east edge. The 4 x 15 x 656 =
-39,360 buffer flops (14 entries and the output register a port) take about
-4,700 um2 a port with their read multiplexers. A port's output register
-must sit near its pins, since its output leaves only 486 ps for the wire,
-and the read multiplexer spans all fourteen entries, so each port's whole
+the response pins spread along the whole east edge. The 4 x 16 x 656 =
+41,984 buffer flops (15 entries and the output register a port) take about
+5,000 um2 a port with their read multiplexers, an estimate scaled from the
+4,700 um2 of 14 entries. A port's output register must sit near its pins, since its output leaves only 486 ps for the wire,
+and the read multiplexer spans all fifteen entries, so each port's whole
 buffer is kept in the quarter of the east strip beside its pins. Each bit
 of a port's buffer serves one pin, so it is placed by bit: the output
 register and its last read gates stand at the pin, and the bit's other read
-gates and fourteen entries in a block of eight rows just west of them, the
+gates and fifteen entries in a block of eight rows just west of them, the
 blocks in pin order (``port_placement.tcl``). Only the incoming word, the
 write enables and the read selects then cross the port's quarter. At
 60 um the strip would hold that only at 75% density, so the east strip was
@@ -991,9 +1012,11 @@ south from the band, asked for up to 148% of the tracks that detailed
 routing can fill, and a post-route ECO there could not close its route, so
 the strip now has 20 more track steps, 87.48 um (9,560 um2 a port). With
 the narrowed slices the die is 1.185:1. The west strip still holds the two SRAM columns with 16 um of
-rows between them for the ingress queues, whose cells take 1,450 um2. The top's 96,291 cells at synthesis (run B14) exceed the planned 70,000 cells
+rows between them for the ingress queues, whose cells take 1,450 um2. The top's cells at synthesis exceed the planned 70,000 cells
 for the top's own cells and stay under sign-off's size ceiling of 1.5 times that,
-105,000 cells. The
+105,000 cells, by only 435 cells. The count moves by a few hundred cells
+with the slice's timing view, so a change that adds cells to the top
+needs cells taken out elsewhere. The
 clock, reset, ring and scan pins lie on the south edge under the west
 strip, where each gets a buffer at its pin and runs north through the
 strip's rows.
@@ -1020,8 +1043,8 @@ crossbar, so the widest cuts through the band are these two.
   strip and takes 4 ready bits back, 2,632 wires.
 * At the keep-out, the band carries the request buses of u_slice1 and
   u_slice3 (2 x 294), the response buses of u_slice0 and u_slice2
-  (2 x 659) and part of the request buses of the western slices, up to
-  about 2,000 wires.
+  (2 x 660, the captured words and selects) and part of the request
+  buses of the western slices, up to about 2,000 wires.
 
 The horizontal layers give 1/0.036 = 27.8 tracks per um on M2, 1/0.048 =
 20.8 on M4 and 1/0.064 = 15.6 on M6, from the kit's technology LEF. With a
@@ -1177,7 +1200,9 @@ The review of these changes, rows F1 to F7 of the Kanawha-AGG design
 review, changed them again.
 
 * The credits match the 15-edge credit loop, and each port stores 15
-  responses in 14 buffer entries and its output register (F1).
+  responses in 14 buffer entries and its output register (F1). The pull
+  capture register has since added one edge to the loop, one credit and
+  one entry (see below).
 * A guard counter keeps the core side of the transfer from capturing for
   63 core_clk cycles after a core reset (F2, F5).
 * The ready and valid registers reopen on the same edge as the logic (F3).
@@ -1186,3 +1211,13 @@ review, changed them again.
 * The landed flag is sticky, so slice_ready falls only in a core reset
   (F6).
 * A stale element is counted only as stale and not examined for NaN (F7).
+
+Flat timing of the routed top in run B14 showed that the top's part of the
+slice boundary paths on the pull outputs could not fit beside the slice's
+part (see Top level). A pull capture register at the slice boundary now
+gives the band's wire and the 4:1 selection a cycle of their own. A pull
+therefore takes 15 cycles instead of 14, the credit loop spans 16 edges,
+and each port has 16 credits and stores 16 responses in 15 buffer entries
+and its output register. The top synthesizes to 9,191 more cells than the
+RTL of commit 3792c5d on the same slice view (95,374), and comes close to
+sign-off's size ceiling (see Top outline).
