@@ -8,9 +8,11 @@ set db [ord::get_db]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set clock_pin [$block findBTerm core_clk]
 
-# Take the SRAM clock gates off the core clock, size them up for the 25 fF of an SRAM
-# clock pin and stand each one beside its pin, past the SRAM's halo
+# Take the SRAM clock gates off the core clock and stand each one beside its pin, past
+# the SRAM's halo
 set gate_master [$db findMaster ICGx8DC_ASAP7_75t_L]
+set drive_master [$db findMaster BUFx24_ASAP7_75t_L]
+set drives 0
 set halo [expr {round(2.2 * [$block getDbUnitsPerMicron])}]
 set groups {}
 foreach gate [sram_clock_gates $block] {
@@ -27,6 +29,23 @@ foreach gate [sram_clock_gates $block] {
   $gate setLocation [expr {$x / $site_width * $site_width}] [expr {$pin_y - [$gate_master getHeight] / 2}]
   lassign [sram_column_of [$sram getName]] column bank
   dict lappend groups "$column [expr {$bank / 2}]" $gate
+
+  # Drive the SRAM clock pin from a strong buffer beside it, the gate one row off. Driving
+  # the 25 fF of the pin itself, the gates' output edges read 50.7 to 53.3 ps at the slow
+  # corner on sign-off's extraction of the third pass, over the clock nets' 50 ps, for
+  # every size but ICGx8DC in LVT, which the final trim then could not use.
+  set drive [odb::dbInst_create $block $drive_master sram_clock_drive_[incr drives]]
+  $drive setLocation [expr {$x / $site_width * $site_width}] [expr {$pin_y - [$gate_master getHeight] / 2}]
+  $drive setPlacementStatus PLACED
+  $gate setLocation [expr {$x / $site_width * $site_width}] [expr {$pin_y + [$gate_master getHeight] / 2}]
+  set pin_iterm [$sram findITerm $pin]
+  set gated_net [$pin_iterm getNet]
+  set drive_net [odb::dbNet_create $block sram_clock_drive_${drives}_out]
+  $drive_net setSigType CLOCK
+  $pin_iterm disconnect
+  $pin_iterm connect $drive_net
+  [$drive findITerm Y] connect $drive_net
+  [$drive findITerm A] connect $gated_net
 }
 
 # Give the gates of each half column a branch buffer

@@ -8,18 +8,31 @@
 
 source [file join [file dirname [info script]] sram_columns.tcl]
 
+# Return the SRAM pin on a gated clock net, directly or behind the SRAM clock's drive
+# buffer, as {SRAM pin-name}, or an empty list
+proc sram_pin_on {net} {
+  if {$net eq "NULL"} {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      return [list $inst [[$iterm getMTerm] getName]]
+    }
+    if {[string match sram_clock_drive_* [$inst getName]] && [$iterm isInputSignal]} {
+      return [sram_pin_on [[$inst findITerm Y] getNet]]
+    }
+  }
+  return {}
+}
+
 # Return the clock gates that drive an SRAM clock pin
 proc sram_clock_gates {block} {
   set gates {}
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set gated [[$inst findITerm GCLK] getNet]
-    if {$gated eq "NULL"} continue
-    foreach iterm [$gated getITerms] {
-      if {[[[$iterm getInst] getMaster] isBlock]} {
-        lappend gates $inst
-        break
-      }
+    if {[llength [sram_pin_on [[$inst findITerm GCLK] getNet]]]} {
+      lappend gates $inst
     }
   }
   return $gates
@@ -27,13 +40,11 @@ proc sram_clock_gates {block} {
 
 # Return the SRAM that a clock gate drives and the name of its clock pin there
 proc sram_behind_gate {gate} {
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock]} {
-      return [list $inst [[$iterm getMTerm] getName]]
-    }
+  set found [sram_pin_on [[$gate findITerm GCLK] getNet]]
+  if {![llength $found]} {
+    error "sram clocks: [$gate getName] drives no SRAM"
   }
-  error "sram clocks: [$gate getName] drives no SRAM"
+  return $found
 }
 
 # Return the loads of a buffer's output
