@@ -23,8 +23,30 @@ def sdc_number(text, pattern, where):
     return float(match.group(1))
 
 
+def sdc_shares(text, name, groups, where):
+    """A Tcl list of group and share pairs set in the SDC, one share for every group."""
+    match = re.search(r'^set %s\s*\{([^}]*)\}' % name, text, re.M)
+    if not match:
+        raise BudgetError('%s: no list %s' % (where, name))
+    words = match.group(1).split()
+    if len(words) % 2:
+        raise BudgetError('%s: %s does not pair every group with a share' % (where, name))
+    shares = {}
+    for group, share in zip(words[0::2], words[1::2]):
+        try:
+            shares[group] = float(share)
+        except ValueError:
+            raise BudgetError('%s: %s gives %s the share %r' % (where, name, group, share))
+    missing = [group for group in groups if group not in shares]
+    unknown = [group for group in shares if group not in groups]
+    if missing or unknown:
+        raise BudgetError('%s: %s lacks %s and has no group %s' % (
+            where, name, ' '.join(missing) or 'nothing', ' '.join(unknown) or 'too many'))
+    return shares
+
+
 def read_constraints(folder):
-    """The slice's own budgets: period, setup uncertainty and the port shares, in ps."""
+    """The slice's own budgets: period, setup uncertainty and each group's delay outside the slice, in ps."""
     texts = {}
     for name in ('func.sdc', 'clocks.sdc', 'ports.sdc'):
         path = os.path.join(folder, name)
@@ -35,10 +57,11 @@ def read_constraints(folder):
             raise BudgetError('cannot read %s: %s' % (path, error))
     period = sdc_number(texts['func.sdc'], r'^set core_clk_period\s+([\d.]+)', 'func.sdc')
     uncertainty = sdc_number(texts['clocks.sdc'], r'^set_clock_uncertainty -setup\s+([\d.]+)', 'clocks.sdc')
-    input_share = sdc_number(texts['ports.sdc'], r'^set input_share\s+([\d.]+)', 'ports.sdc')
-    output_share = sdc_number(texts['ports.sdc'], r'^set output_share\s+([\d.]+)', 'ports.sdc')
-    return {'period': period, 'uncertainty': uncertainty,
-            'input': input_share * period, 'output': output_share * period}
+    budgets = {}
+    for name, groups in (('core_input_shares', INPUT_GROUPS), ('core_output_shares', OUTPUT_GROUPS)):
+        for group, share in sdc_shares(texts['ports.sdc'], name, groups, 'ports.sdc').items():
+            budgets[group] = share * period
+    return {'period': period, 'uncertainty': uncertainty, 'budget': budgets}
 
 
 def read_log(text):
@@ -85,8 +108,8 @@ def top_part(entry, limits):
 def table(groups, limits):
     rows = []
     for direction, names in (('input', INPUT_GROUPS), ('output', OUTPUT_GROUPS)):
-        budget = limits[direction]
         for group in names:
+            budget = limits['budget'][group]
             entries = [groups[(name, group)] for name in SLICES]
             parts = [top_part(entry, limits) for entry in entries]
             worst = max(parts)
@@ -96,6 +119,11 @@ def table(groups, limits):
                         + ['%.1f' % part for part in parts]
                         + ['%+.1f' % (budget - worst), '%+.1f' % min(slacks), SLICES[slacks.index(min(slacks))]])
     return rows
+
+
+def over_budget(rows):
+    """The rows in which the top takes more than the slice's constraints leave it."""
+    return [row for row in rows if float(row[8]) < 0.0]
 
 
 def write_rst(rows, limits, run, command, notes, out):
@@ -144,6 +172,14 @@ def main(argv=None):
         print('slice budget: %-16s %-6s budget %s, worst top part %s, flat slack %s' % (
             row[0], row[1], row[3], max(row[4:8], key=float), row[9]))
     print('slice budget: %d groups written to %s' % (len(rows), args.output))
+    misses = over_budget(rows)
+    for row in misses:
+        print('slice budget: FAIL %s: the top takes %s ps, %s ps over the budget of %s ps' % (
+            row[0], max(row[4:8], key=float), row[8].lstrip('-'), row[3]))
+    if misses:
+        print('slice budget: FAIL %d of %d groups over budget' % (len(misses), len(rows)))
+        return 1
+    print('slice budget: every group within its budget')
     return 0
 
 

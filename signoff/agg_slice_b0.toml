@@ -31,13 +31,56 @@ modes = ["func", "shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.025]
 
-# slice boundary budget: the top's transit register launches, its response multiplexer captures
+# slice boundary budget, by port group, as constraints/agg_slice/ports.sdc sets it: the
+# top's transit registers launch the operation inputs and its pull capture registers take
+# the pull outputs. Every port gets the least share of each direction, the scan enable's
+# and the scan outputs', and the groups above it are named.
 [[timing.port]]
 name = "*"
 input_pct = [0.0, 40.0]
-output_pct = [0.0, 50.0]
+output_pct = [0.0, 40.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0.0, 45.0]
+
+[[timing.port]]
+name = "op_valid"
+input_pct = [0.0, 49.0]
+
+[[timing.port]]
+name = "op_kind*"
+input_pct = [0.0, 51.0]
+
+[[timing.port]]
+name = "op_slot*"
+input_pct = [0.0, 49.0]
+
+[[timing.port]]
+name = "op_iteration*"
+input_pct = [0.0, 47.0]
+
+[[timing.port]]
+name = "op_worker*"
+input_pct = [0.0, 51.0]
+
+[[timing.port]]
+name = "op_port*"
+input_pct = [0.0, 51.0]
+
+[[timing.port]]
+name = "op_elements*"
+input_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = "pull_*"
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = "slice_ready"
+output_pct = [0.0, 65.0]
 
 # ring ports, passed from slice to slice with no register between
 [[timing.port]]
