@@ -75,24 +75,27 @@ kanawha_agg-b0-handoff:
 	$(call HANDOFF_LEVEL,B0,kanawha_agg,$(HANDOFF_B0_TOP),constraints/kanawha_agg/b0_views.sdc,constraints/kanawha_agg/b0_,$(handoff_sram_64x64) $(HANDOFF_B0_SLICE_VIEWS)/agg_slice_CORNER.lib,top-b0)
 
 # Slice timing budget: flat timing of the routed top with its slices at SS in the
-# functional mode, measured at every core-clock pin of each slice, into doc/slice_budget.rst
+# functional mode, measured at every core-clock pin of each slice, into doc/slice_budget.rst.
+# It fails where the top takes more than a group's budget.
 ifeq ($(filter %tools/flat.mk,$(MAKEFILE_LIST)),)
 include $(PROJECT_ROOT)/tools/flat.mk
 endif
 SLICE_BUDGET_WORK ?= $(HANDOFF_DIR)/budget
 SLICE_BUDGET_RUN ?= $(patsubst $(PROJECT_ROOT)/%,%,$(FLAT_TOP_NETLIST)) with $(patsubst $(PROJECT_ROOT)/%,%,$(FLAT_BLOCK_NETLIST))
 SLICE_BUDGET_NOTE ?=
+SLICE_BUDGET_SDC ?= constraints/kanawha_agg/func.sdc
+SLICE_BUDGET_RST ?= doc/slice_budget.rst
 .PHONY: slice-budget
 slice-budget:
 	mkdir -p $(SLICE_BUDGET_WORK)
 	cd $(PROJECT_ROOT) && FLAT_TOP=kanawha_agg FLAT_LIBS="$(FLAT_slow_LIBS)" \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
 	  FLAT_BLOCK_NETLIST=$(FLAT_BLOCK_NETLIST) FLAT_BLOCK_SPEF=$(FLAT_BLOCK_SPEF) \
-	  FLAT_BLOCK_INSTANCES="$(FLAT_BLOCK_INSTANCES)" FLAT_SDC=constraints/kanawha_agg/func.sdc \
+	  FLAT_BLOCK_INSTANCES="$(FLAT_BLOCK_INSTANCES)" FLAT_SDC=$(SLICE_BUDGET_SDC) \
 	  $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) scripts/slice_budget.tcl > $(SLICE_BUDGET_WORK)/budget.log 2>&1 \
 	  || { echo "slice budget: FAIL the timer stopped, see $(SLICE_BUDGET_WORK)/budget.log"; grep BUDGET_ERROR $(SLICE_BUDGET_WORK)/budget.log; exit 1; }
 	cd $(PROJECT_ROOT) && $(PYTHON) scripts/slice_budget.py $(SLICE_BUDGET_WORK)/budget.log --run '$(SLICE_BUDGET_RUN)' \
-	  $(if $(SLICE_BUDGET_NOTE),--note '$(SLICE_BUDGET_NOTE)') -o doc/slice_budget.rst
+	  $(if $(SLICE_BUDGET_NOTE),--note '$(SLICE_BUDGET_NOTE)') -o $(SLICE_BUDGET_RST)
 
 # Clock insertion delay of both revisions and levels at every corner, one session each,
 # into doc/clock_insertion.rst
