@@ -7,6 +7,7 @@ include tools/top.mk
 include tools/equivalence.mk
 include tools/sim.mk
 include tools/flat.mk
+include tools/clock_nets.mk
 include tools/handoff.mk
 include tools/eco.mk
 -include model/model.mk
@@ -127,17 +128,19 @@ cell-mix-check:
 	$(OPEN_ITEM) cell_mix_kanawha_agg -- $(PYTHON) scripts/check_cell_mix.py kanawha_agg $(TOP_FINAL_DEF) --lef $(SLICE_LEF)
 
 # The project's checks of the routed levels: flat timing and skew across the hierarchy,
-# the cell mix, scan chain flushes and the four-state reset run
+# the cell mix, scan chain flushes, the four-state reset run and the slice budget
 own-checks:
 	$(OPEN_ITEM) flat_timing_kanawha_agg -- $(MAKE) flat-timing
 	$(MAKE) cell-mix-check
 	$(OPEN_ITEM) scan_flush_agg_slice -- $(MAKE) scan-flush-agg_slice
 	$(OPEN_ITEM) scan_flush_kanawha_agg -- $(MAKE) scan-flush-kanawha_agg
 	$(OPEN_ITEM) reset_x_kanawha_agg -- $(MAKE) reset-x-check reset-x-check-layout
+	$(OPEN_ITEM) slice_budget_kanawha_agg -- $(MAKE) slice-budget SLICE_BUDGET_WORK=$(PROJECT_ROOT)/build/slice_budget \
+	  SLICE_BUDGET_RST=$(PROJECT_ROOT)/build/slice_budget/slice_budget.rst
 
 # The project's checks of the B0 layouts: flat timing with B0's 10 ps of hold
-# uncertainty, the cell mix, scan flushes that must keep the base chains' order, and the
-# four-state reset run on the B0 netlists
+# uncertainty, the cell mix, scan flushes that must keep the base chains' order, the
+# four-state reset run on the B0 netlists and the slice budget
 GATESIM_B0_WORK = $(PROJECT_ROOT)/build/gatesim_b0
 SIM_B0_ARGS = GATESIM_WORK=$(GATESIM_B0_WORK) SIM_SLICE_RESULTS=$(ECO_SLICE_RESULTS) SIM_TOP_RESULTS=$(ECO_TOP_RESULTS)
 .PHONY: own-checks-b0 scan-order-a0
@@ -148,6 +151,10 @@ own-checks-b0: scan-order-a0
 	$(MAKE) scan-flush-agg_slice $(SIM_B0_ARGS) SIM_SLICE_ORDER=$(GATESIM_WORK)/scan_flush_agg_slice/chain_order.txt
 	$(MAKE) scan-flush-kanawha_agg $(SIM_B0_ARGS) SIM_TOP_ORDER=$(GATESIM_WORK)/scan_flush_kanawha_agg/chain_order.txt
 	$(MAKE) reset-x-check-layout $(SIM_B0_ARGS)
+	$(MAKE) slice-budget SLICE_BUDGET_WORK=$(PROJECT_ROOT)/build/slice_budget_b0 \
+	  SLICE_BUDGET_RST=$(PROJECT_ROOT)/build/slice_budget_b0/slice_budget.rst SLICE_BUDGET_SDC=constraints/kanawha_agg/b0_func.sdc \
+	  FLAT_TOP_NETLIST=$(ECO_TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(ECO_TOP_RESULTS)/6_final.spef \
+	  FLAT_BLOCK_NETLIST=$(ECO_SLICE_RESULTS)/6_final.v FLAT_BLOCK_SPEF=$(ECO_SLICE_RESULTS)/6_final.spef
 
 # The base chains' order, which the base levels' scan flushes save
 scan-order-a0:
@@ -155,7 +162,8 @@ scan-order-a0:
 	test -s $(GATESIM_WORK)/scan_flush_kanawha_agg/chain_order.txt || $(MAKE) scan-flush-kanawha_agg
 
 # Every level from a clean checkout to GDS, both revisions, then sign-off of all four
-# configurations and the project's checks of both revisions. The slices' sign-off runs
+# configurations, the clock net check on each sign-off run's extraction, and the
+# project's checks of both revisions. The slices' sign-off runs
 # beside the top's layout. The two tops' runs go one after the other, since each holds
 # up to about 20 GB and two side by side outgrew the machine's 47 GB; the project's checks run
 # beside them. Thread counts are fixed. Each step writes its log, exit status and times
@@ -166,11 +174,13 @@ RELEASE_DIR = build/release
 RELEASE_SLICE_CORES ?= 3
 RELEASE_TOP_CORES ?= 10
 SIGNOFF_RECORD ?=
-RELEASE_STEPS = slice-layout signoff-agg_slice signoff-agg_slice_b0 top-layout \
-  signoff-kanawha_agg signoff-kanawha_agg_b0 own-checks own-checks-b0
+RELEASE_STEPS = slice-layout signoff-agg_slice clock-nets-agg_slice signoff-agg_slice_b0 clock-nets-agg_slice_b0 \
+  top-layout signoff-kanawha_agg clock-nets-kanawha_agg signoff-kanawha_agg_b0 clock-nets-kanawha_agg_b0 \
+  own-checks own-checks-b0
 release_step = { date -u +%s > $(RELEASE_DIR)/$(1).start; $(2); echo $$? > $(RELEASE_DIR)/$(1).rc; \
   date -u +%s > $(RELEASE_DIR)/$(1).end; } > $(RELEASE_DIR)/$(1).log 2>&1
 release_signoff = $(call release_step,signoff-$(1),$(SIGNOFF) run signoff/$(1).toml -j $(2) $(SIGNOFF_RECORD))
+release_clock_nets = $(call release_step,clock-nets-$(1),$(OPEN_ITEM) clock_net_slew_$(1) -- $(MAKE) clock-nets-$(1))
 release_passed = test "$$(cat $(RELEASE_DIR)/$(1).rc)" = 0 || { echo "release: step $(1) failed"; exit 1; }
 
 .PHONY: release-summary
@@ -180,14 +190,14 @@ signoff:
 	git rev-parse HEAD > $(RELEASE_DIR)/commit
 	$(call release_step,slice-layout,$(MAKE) slice-place && $(MAKE) slice-route && $(MAKE) slice-b0)
 	$(call release_passed,slice-layout)
-	$(call release_signoff,agg_slice,$(RELEASE_SLICE_CORES)) & \
-	$(call release_signoff,agg_slice_b0,$(RELEASE_SLICE_CORES)) & \
+	{ $(call release_signoff,agg_slice,$(RELEASE_SLICE_CORES)); $(call release_clock_nets,agg_slice); } & \
+	{ $(call release_signoff,agg_slice_b0,$(RELEASE_SLICE_CORES)); $(call release_clock_nets,agg_slice_b0); } & \
 	$(call release_step,top-layout,$(MAKE) top-place && $(MAKE) top-route && $(MAKE) top-b0); wait
 	$(call release_passed,top-layout)
 	{ $(call release_step,own-checks,$(MAKE) floorplan-check && $(MAKE) own-checks); \
 	  $(call release_step,own-checks-b0,$(MAKE) own-checks-b0); } & \
-	$(call release_signoff,kanawha_agg,$(RELEASE_TOP_CORES)); \
-	$(call release_signoff,kanawha_agg_b0,$(RELEASE_TOP_CORES)); wait
+	$(call release_signoff,kanawha_agg,$(RELEASE_TOP_CORES)); $(call release_clock_nets,kanawha_agg); \
+	$(call release_signoff,kanawha_agg_b0,$(RELEASE_TOP_CORES)); $(call release_clock_nets,kanawha_agg_b0); wait
 	$(MAKE) release-summary
 
 # Each step's exit status, time and verdict; fails on a failed or missing step, and on a
@@ -274,7 +284,7 @@ top-b0-route-check:
 # with its manifest. A level whose layout is not built yet fails the target with its name.
 .PHONY: handoff pin-order
 handoff:
-	$(MAKE) -k agg_slice-handoff kanawha_agg-handoff agg_slice-b0-handoff kanawha_agg-b0-handoff
+	$(MAKE) -k agg_slice-handoff kanawha_agg-handoff agg_slice-b0-handoff kanawha_agg-b0-handoff clock-insertion
 
 # Pin order of each level into doc/pins. The top's pins are fixed at the floorplan, so its
 # placed DEF serves until the routed one exists.
