@@ -984,8 +984,9 @@ Top outline
    * - top cells of its own
      - about 71,000, of which 42,000 are response buffer flops
      - 104,565 at synthesis of commit 1cd4782 (104,327 on the slice view
-       before it), of which 41,984 are response buffer flops and 2,640
-       pull capture flops (96,291 for run B14, without the pull capture
+       before it), or 104,541 without the 24 macros as sign-off's size
+       check counts them, of which 41,984 are response buffer flops and
+       2,640 pull capture flops (96,291 for run B14, without the pull capture
        stage and with 14 entries a port, and 92,495 at the first
        synthesis, on an earlier slice view)
 
@@ -1014,7 +1015,7 @@ the strip now has 20 more track steps, 87.48 um (9,560 um2 a port). With
 the narrowed slices the die is 1.185:1. The west strip still holds the two SRAM columns with 16 um of
 rows between them for the ingress queues, whose cells take 1,450 um2. The top's cells at synthesis exceed the planned 70,000 cells
 for the top's own cells and stay under sign-off's size ceiling of 1.5 times that,
-105,000 cells, by only 435 cells. The count moves by a few hundred cells
+105,000 cells, by only 459 cells. The count moves by a few hundred cells
 with the slice's timing view, so a change that adds cells to the top
 needs cells taken out elsewhere. The
 clock, reset, ring and scan pins lie on the south edge under the west
