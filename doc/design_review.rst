@@ -440,6 +440,49 @@ made yet.
      - the comparison of the flow against sign-off in the run record of the
        top's closure, which is not written yet
 
+Review of the pull capture register
+===================================
+
+The pull capture register of commit 1cd4782, with its 16 credits and 15
+buffer entries a port, was reviewed by reading the RTL and the
+specification's text for it against the requirements and the plan. Cases
+were worked cycle by cycle for the latency with and without contention, a
+port that pulls every cycle, a stalled response port, a core reset and a
+ring reset in mid-traffic, scan shift, pulls of one port from different
+slices on consecutive cycles and the cell count, and the RTL held in each,
+so the one fault below is in the text. The bench runs ``test=pulls``,
+``test=workload``, ``test=reset_config``, ``test=reset_edge``,
+``test=reset_traffic`` and ``test=random`` (seed 1) were made in the
+simulator on the changed RTL and pass, and no synthesis, layout, timing or
+sign-off was run for this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 9 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - PC-1
+     - The specification (Top level, and Changes against the plan) gives
+       as the reason for the change that in flat timing of run B14 at SS
+       the slice's part of u_slice2/pull_sums (305 ps) and the top's
+       (568 ps) came to 873 ps against the 826 ps left after setup
+       uncertainty. Flat timing of B14 reads a setup WNS of +12.7 ps at
+       SS, so no pull path missed there. On the run of the slice budget
+       table (B13) the same path has 274.6 ps in the slice and 543.4 ps in
+       the top. The 568 ps counts the 25 ps of uncertainty that the 826 ps
+       already takes off, and the path meets with +8.0 ps.
+     - moderate
+     - The reason is stated as the slice budget table gives it. The top's
+       part after the pull outputs reaches 558.7 ps (u_slice2/pull_valid)
+       against the 425.5 ps that the slice constraints leave it, while
+       flat timing met. The RTL needs no change for this row.
+     - the slice budget table and flat timing in ``make own-checks``,
+       which have not run on a layout with the capture register
+
 Surviving mutants
 =================
 
