@@ -1540,8 +1540,8 @@ module kanawha_agg_tb;
       expect_q[1][0].candidate.push_back(old_response);
     end
     while (expect_q[1].size() > 0) @(negedge core_clk);
-    $display("[%0.1f ns] pulls: update behind %0d stalled pulls %s", $realtime, pulls_ahead,
-             blocked ? "still waits" : "has landed");
+    if (blocked) $display("[%0.1f ns] pulls: update behind %0d stalled pulls still waits", $realtime, pulls_ahead);
+    else $display("[%0.1f ns] pulls: update behind %0d stalled pulls has landed", $realtime, pulls_ahead);
 
     // Release port 0
     drain();
