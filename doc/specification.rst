@@ -505,9 +505,12 @@ clock gate then work from the captured word and selects one cycle later.
 Without this stage, the wire of up to about 330 um from the western
 slices' pins and the select decode, which fans out to 656 AND-OR cells a
 port, shared the cycle after the slice's R7 with the slice's own output
-path. In flat timing of run B14 at SS the two parts of u_slice2/pull_sums
-came to 305 ps and 568 ps, 873 ps against the 826 ps that the period
-leaves after setup uncertainty.
+path. In flat timing of run B14 at SS the top took up to 573 ps of that
+cycle after the pull outputs (pull_valid of u_slice2), while the slice's
+constraints left it 425.5 ps, and the slice's own timing gave its part of
+pull_sums 305 ps. The paths met only in flat timing, so neither level could
+be held to a budget with a margin of its own (Kanawha-AGG design review,
+PC-1).
 
 
 Shard slice
@@ -1156,11 +1159,12 @@ undefined, so you apply both resets before functional use.
 RTL freeze
 ==========
 
-The RTL of both levels is frozen at commit 3792c5d, the last change that a
-layout run called for (the response output register loaded by enable, row
-L2 of the Kanawha-AGG design review). A later change to rtl/ needs a reason
-from a report, a review or a failing test, given in its commit message and
-in the record of the run that found it.
+The RTL of both levels is frozen at commit 1cd4782, the last change that a
+layout run called for (the pull capture register at the slice boundary,
+row PC-1 of the Kanawha-AGG design review). The one before it was commit
+3792c5d (the response output register loaded by enable, row L2). A later
+change to rtl/ needs a reason from a report, a review or a failing test,
+given in its commit message and in the record of the run that found it.
 
 
 Revision B0
@@ -1214,8 +1218,9 @@ review, changed them again.
 * A stale element is counted only as stale and not examined for NaN (F7).
 
 Flat timing of the routed top in run B14 showed that the top's part of the
-slice boundary paths on the pull outputs could not fit beside the slice's
-part (see Top level). A pull capture register at the slice boundary now
+slice boundary paths on the pull outputs took more than the slice's budget
+left it, and that no split of the cycle left both levels a margin (see Top
+level). A pull capture register at the slice boundary now
 gives the band's wire and the 4:1 selection a cycle of their own. A pull
 therefore takes 15 cycles instead of 14, the credit loop spans 16 edges,
 and each port has 16 credits and stores 16 responses in 15 buffer entries
