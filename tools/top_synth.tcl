@@ -58,8 +58,10 @@ if {[llength $clock_gates]} {
   set_dont_touch $clock_gates
 }
 
-# Synthesize
-synthesize
+# Synthesize for area beside the clock. The pull capture stage took the balanced build
+# to 104,837 cells, 163 under sign-off's size ceiling of 105,000; the area goal gave
+# 103,251 cells of the same area, with the clock met by the estimate.
+synthesize -goal area
 
 # Report cells and slack
 report_cell_usage > $out_dir/cells.txt
