@@ -13,9 +13,9 @@ export ECO_SDC_FILE = $(PROJECT_ROOT)/constraints/agg_slice/b0_func.sdc
 # extracts them, so the repair aims 10% under the 75 ps limit (67.5 ps).
 export ECO_SLEW_MARGIN = 10
 
-# Setup repair is left out, because sign-off reads the base slice's setup at +9.0 ps
-# while the flow's parasitics read its worst clock gate check 15 ps worse
-export ECO_REPAIR_SETUP = 0
+# Setup repair at the slow corner. Without it, the transition repair's buffers took the
+# base slice's +3.8 ps to -1.95 ps on the extracted B0 layout, at an SRAM write data pin.
+export ECO_REPAIR_SETUP = 1
 
 # Hold repair
 #

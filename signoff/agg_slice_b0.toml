@@ -151,14 +151,13 @@ start = "build/eco_slice/results/asap7/agg_slice/b0/6_0_routed.def"
 keep = ["outline", "ports", "pins", "pin_order", "clock_tree", "logic"]
 reason = "revision B0 is an ECO on the routed base slice that may only resize cells and add buffers and delay cells"
 
-# The routed base slice has 48,998 instances as sign-off's placed_cells counts them: the
-# 95,152 components of its DEF less 26,875 decap, 13,941 filler and 5,298 tap cells and
-# the 40 SRAMs. Sign-off's placed_cells of the B0 layout, 49,017, is that count and the
-# 19 cells that the ECO added. The ECO may add 3% of them and move 2%, rounded down.
+# The routed base slice has 48,537 instances as sign-off's placed_cells counts them: the
+# 94,420 components of its DEF less 26,720 decap, 13,825 filler and 5,298 tap cells and
+# the 40 SRAMs. The ECO may add 3% of them and move 2%, rounded down.
 [[goal]]
 figure = "cells_added"
-max = 1469
+max = 1456
 
 [[goal]]
 figure = "cells_moved"
-max = 979
+max = 970
