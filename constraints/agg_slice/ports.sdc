@@ -46,12 +46,12 @@ set ring_share 0.60
 # Time the core ports and core scan chains against the mean clock arrival
 set core_outside [at_mean_arrival core_clk]
 foreach {group share} $core_input_shares {
-  set ports [expr {$group eq "scan_in" ? $core_scan_inputs : [get_ports [list $group ${group}\[*\]]]}]
+  set ports [expr {$group eq "scan_in" ? $core_scan_inputs : [get_ports ${group}*]}]
   set_input_delay {*}$core_outside -max [expr {$share * $core_clk_period}] $ports
   set_input_delay {*}$core_outside -min 0 $ports
 }
 foreach {group share} $core_output_shares {
-  set ports [expr {$group eq "scan_out" ? $core_scan_outputs : [get_ports [list $group ${group}\[*\]]]}]
+  set ports [expr {$group eq "scan_out" ? $core_scan_outputs : [get_ports ${group}*]}]
   set_output_delay {*}$core_outside -max [expr {$share * $core_clk_period}] $ports
   set_output_delay {*}$core_outside -min 0 $ports
 }
