@@ -2416,6 +2416,7 @@ module kanawha_agg_tb;
     int late;
     int s;
     int chunk;
+    expected_response late_pull;
     drain();
     collision_mode = 1;
     for (int q = 0; q < PORTS; q++) begin
@@ -2430,15 +2431,36 @@ module kanawha_agg_tb;
       drain();
 
       // Collide the winner and the stalled port, then stream both ports
+      // Each update is one iteration ahead of the slot and moves its versions on, so the late
+      // pull shows the order even under a set whose factors scale every element to zero.
       @(negedge core_clk);
       push(winner, make_request(OP_CLEAR, chunk_address(chunk), 16'h1, 8'd60, '0), 0);
-      push(q, make_request(OP_UPDATE, chunk_address(chunk), 16'h2, 8'd60, moderate_elements()), 0);
-      push(q, make_request(OP_UPDATE, chunk_address(chunk), 16'h3, 8'd60, moderate_elements()), 0);
+      push(q, make_request(OP_UPDATE, chunk_address(chunk), 16'h2, 8'd61, moderate_elements()), 0);
+      push(q, make_request(OP_UPDATE, chunk_address(chunk), 16'h3, 8'd62, moderate_elements()), 0);
       push(q, make_request(OP_PULL, chunk_address(chunk ^ 1), 16'h4, 8'h0, '0), 0);
       for (int i = 0; i < 3; i++) push(late, make_request(OP_PULL, chunk_address(chunk ^ 2), 16'(5 + i), 8'h0, '0), 0);
       push(late, make_request(OP_PULL, chunk_address(chunk), 16'h8, 8'h0, '0), 0);
       for (int p = 0; p < PORTS; p++) last_chunk[p] = chunk;
+
+      // Keep the late pull's expected response
+      late_pull = null;
+      while (late_pull == null) begin
+        @(negedge core_clk);
+        if (expect_q[late].size() > 0 && expect_q[late][$].tag == 16'h8) late_pull = expect_q[late][$];
+      end
       drain();
+
+      // Check that the late pull depends on the second update
+      if (!late_pull.resolved || late_pull.any_data || late_pull.candidate.size() == 0) begin
+        fail($sformatf("bench: the late pull of stalled-head round %0d has no known slot", q));
+      end
+      for (int i = 0; i < late_pull.candidate.size(); i++) begin
+        if (late_pull.candidate[i][512 +: 8] !== 8'd62) begin
+          fail($sformatf("bench: the late pull of stalled-head round %0d does not follow the second update", q));
+        end
+      end
+      $display("[%0.1f ns] collide: port %0d stalled behind port %0d, its second update ahead of port %0d's pull",
+               $realtime, q, winner, late);
     end
     collision_mode = 0;
   endtask
