@@ -487,10 +487,11 @@ Surviving mutants
 =================
 
 Sign-off's mutant runs draw 30 mutants over all modules and 20 in control
-logic at each level. With every run of the bench up to ``test=clock_range``,
-the slice's mutant run catches 29 of 30 and 19 of 20 and the top's 27 of 30
-and 20 of 20. Five survive, and no sequence at the ports can tell them
-from the design:
+logic at each level. On the RTL of commit 1cd4782 (the pull capture
+register), with every run of the bench up to ``test=clock_range``, the
+slice's mutant run catches 29 of 30 and 19 of 20 and the top's 27 of 30 and
+20 of 20. Five survive, and no sequence at the ports can tell them from the
+design:
 
 * ``bf16_multiply.sv``, the constant -128 of the low exponent clamp made
   -96. Product exponents from -128 to -97 then clamp to -128. The
