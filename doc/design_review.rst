@@ -361,6 +361,24 @@ records describe.
        response buffer, and is open in ``signoff/pending``. The top's
        hold-buffer share on the same run is 2.39%.
 
+   * - L7
+     - With the pull capture stage of commit 1cd4782, a fifteenth response
+       buffer entry a port (16 credits over the 16-edge loop) put 2,624
+       more flops and a 15:1 read multiplexer into the east strip. Its
+       global-route overflow doubled against run B14 (5,068 congested
+       gcells against 2,583), the routed read path missed setup by 100 ps
+       (g_response[2].u_buffer.response_data[188]), and the post-route ECO
+       ended with 3,962 router markers, all in the strip's middle. With the
+       strip 20 track steps wider the base route stopped at 891 markers in
+       the same place.
+     - serious
+     - 14 entries and 15 credits a port, as before the capture stage
+       (commit 07ea622). A port that only pulls then sustains 15 pulls in
+       16 cycles, and the pull latency stays 15 cycles.
+     - the route judge of the top (``make top-route-check``), the bench's
+       pull rate (``make bench-figures``, at least 15/16 a cycle) and the
+       stalled-port test of ``test=pulls``
+
 Review of the corrections after the first full pass
 ===================================================
 

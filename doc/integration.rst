@@ -333,12 +333,18 @@ hierarchy shows 10 ps of uncertainty.
 Slice timing budget
 ===================
 
-The slice was closed to input and output delays in its own constraints,
-which count from the slice's mean clock arrival: 40% of the core period
-(340.4 ps) before its inputs and 50% (425.5 ps) after its outputs. The
-generated table ``doc/slice_budget.rst`` sets beside these budgets what the
-top actually takes, measured by flat timing of the top with its four slices
-at SS.
+Each slice port group has its own budget: the delay outside the slice, as a
+share of the core period, counted from the slice's mean clock arrival. The
+slice is closed to these budgets in its own constraints and its sign-off
+configuration, and the top is built so that it keeps them. On the top's
+side every operation input comes from a transit register and every pull
+output goes to a pull capture register, both placed within 12 um of the
+slice pin. The specification derives the shares from the measured parts of
+both levels (Kanawha-AGG specification, section Timing budgets).
+
+The generated table ``doc/slice_budget.rst`` sets beside each budget what
+the top actually takes, measured by flat timing of the routed top with its
+four slices at SS.
 
 * For an input, the top's part is the latest arrival at the slice's first
   cell on that pin, less the slice's mean clock arrival.
@@ -347,18 +353,10 @@ at SS.
   the mean arrival, less the 25 ps setup uncertainty and that required time.
 
 The wire inside the slice between the pin and its cell counts to the top's
-part, and the slice's own constraints add the delay of a BUFx4 driver on
-top of the input delay, so each figure reads the top's part a few ps high.
-The table also gives the worst flat-timing slack of each group, which shows
-whether the slice's shorter paths make up for a top's part above the budget.
-
-The table was generated from the routed top of the current floorplan after
-its ECO, with the slice that it was built on. There the top takes more than
-the slice's constraints give before every operation input and after every
-pull output and slice_ready, and only the scan pins stay inside their
-budgets. Every group still keeps positive flat slack, because the slice's own
-paths are shorter than its share. You generate the table again with
-``make slice-budget`` after each new layout of either level.
+part, so each figure reads the top's part a few ps high. ``make
+slice-budget`` writes the table again and fails where a group's worst top
+part exceeds its budget. The project's checks run it on the routed
+hierarchy of each revision.
 
 
 Rebuilding the views

@@ -592,9 +592,10 @@ Where requests meet
      - It waits at the head, with the port's later requests behind it,
        and is dispatched two edges after a response leaves the port. Its
        latency grows by the wait. While respP_ready has stayed high, this
-       cannot happen.
+       happens only to a port that pulls on 16 edges in a row, whose
+       sixteenth pull waits one cycle.
    * - respP_ready stays low.
-     - Up to 16 responses wait in the port's buffer and output register,
+     - Up to 15 responses wait in the port's buffer and output register,
        and none is lost. The
        port then stops dispatching pulls, and it accepts requests until its
        queue is full.

@@ -213,7 +213,8 @@ reaches four operations a cycle when the four queue heads target four
 different slices. The testbench reports the sustained rate as the line
 ``FIGURE peak_gelem_per_s`` and must show at least 75.0.
 
-A port whose respP_ready stays high sustains one pull a cycle. A pull that
+A port whose respP_ready stays high sustains 15 pulls in 16 cycles (see
+Pull credits). A pull that
 meets no contention (an empty queue, a head granted at once and a free
 credit) shows respP_valid 15 cycles after the edge that accepted it, and its
 transfer completes on the next edge. The requirement is 16 cycles, which
@@ -266,25 +267,29 @@ margin.
 Pull credits
 ------------
 
-A port dispatches a pull only while it holds one of its 16 credits. The
+A port dispatches a pull only while it holds one of its 15 credits. The
 credit is taken on edge A+2. The response transfers out of the port on
 A+16 at the earliest, the credit return is registered on that edge and
 counted one edge later, and a pull can use the credit again for a dispatch
-on A+18. The credit loop therefore spans 16 edges, and there is exactly one
-credit for each of them. A port that only pulls, with respP_ready high,
-sustains one pull a cycle, every such pull meets the 15-cycle latency, and
-no standing backlog builds up. The eight credits first planned did not
-cover the loop (Kanawha-AGG design review, R2-1). More credits than the
-loop do not help either. With one more, responses held back by
-respP_ready leave a standing occupancy in the buffer, which lengthens
-every later pull (Kanawha-AGG design review, F1).
+on A+18. The credit loop therefore spans 16 edges, one more than there are
+credits. A port that only pulls, with respP_ready high, sustains 15 pulls
+in 16 cycles: every sixteenth pull waits one cycle at the head for a
+credit, and the pulls that find a free credit meet the 15-cycle latency.
+No standing backlog builds up. The eight credits first planned did not
+cover the loop (Kanawha-AGG design review, R2-1). A sixteenth credit would
+give one pull a cycle, but it needs a fifteenth buffer entry a port, and
+the east strip that holds the buffers did not route with it (Kanawha-AGG
+design review, L7). More credits than the loop do not help either. With
+one more, responses held back by respP_ready leave a standing occupancy in
+the buffer, which lengthens every later pull (Kanawha-AGG design review,
+F1).
 
 The slices never stall and their latency is fixed, so the response
-crossbar cannot hold a response back. Each port therefore stores up to 16
-responses, one for each credit, in a buffer of 15 entries and the port
+crossbar cannot hold a response back. Each port therefore stores up to 15
+responses, one for each credit, in a buffer of 14 entries and the port
 output register. The entries are written through their own enables and
 read through a one-hot select. While respP_ready is low, responses collect
-in the buffer. Once the 16 credits are in use, the next pull waits at the
+in the buffer. Once the 15 credits are in use, the next pull waits at the
 head and blocks the port's later requests until a response leaves.
 
 Errors
@@ -484,8 +489,8 @@ Top level
        transit stage toward the slices
    * - response crossbar
      - a pull capture register for each slice, one 4:1 multiplexer for
-       each port, a response buffer of 15 entries for each port, and the
-       pull credits (16 a port)
+       each port, a response buffer of 14 entries for each port, and the
+       pull credits (15 a port)
    * - top ring node
      - top status, the request error counters, and the ring's entry and
        exit
@@ -823,33 +828,54 @@ registers.
 Slice boundary
 --------------
 
-Every slice input is registered at R0 and every slice output comes from R7,
-so each boundary path runs from one register to another across the pin.
-The slice's part is one flip-flop, a port buffer and a short wire. The
-top's part holds its own register's clock-to-output or setup, up to about
-300 um of repeated wire along the band, the response crossbar's 4:1
-selection on outputs, and the skew between the top's registers and the
-slice's. The top therefore takes the larger share.
+Every slice input is registered at R0 and every slice output comes from R7.
+On the top's side every operation input comes from a transit register and
+every pull output goes into a pull capture register, each placed within a
+sixteenth of the slice's width (12 um) of its pin and 2 to 12 um off the
+slice's edge. Each boundary path therefore runs from one register to
+another across the pin, and its cycle of 851 - 25 = 826 ps is split
+between the levels. The split counts from the slice's mean clock arrival,
+as the slice's constraints do.
+
+* The top's part of a group is what the top takes outside the slice pin:
+  for an input the latest arrival at the slice's first cell, for an output
+  the cycle less the required time at the slice's last cell. It is measured
+  by flat timing of the routed top with its four slices at SS, the worst of
+  the four copies (``make slice-budget``).
+* The slice's part is what the slice takes inside: the cycle less the
+  budget and less the worst slack of the group's paths in the slice's own
+  timing at SS against its constraints.
+* The budget of a group is its delay outside the slice in the slice's
+  constraints, a whole percent of the period. It sits near the middle of
+  the group's spare time (826 ps less both parts), so that each level keeps
+  at least 85 ps (10% of the period) beyond its measured part.
+
+The shares were set from the transit registers' trial placement and the
+third-pass slice, with the pull outputs left at 50%, and the table gives
+the parts measured on layouts BUDGET_RUN. Every group keeps both margins.
 
 .. list-table:: Slice timing budget
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 22 13 13 13 13 13 13
 
-   * - Slice ports
-     - Delay outside the slice
-     - Left inside the slice
-   * - inputs (op_*)
-     - 60% of 851 ps = 511 ps max, 0 ps min
-     - 851 - 25 - 511 = 315 ps
-   * - outputs (pull_*, slice_ready)
-     - 60% of 851 ps = 511 ps max, 0 ps min
-     - 315 ps
-   * - ring_in_*
-     - 60% of 10 ns = 6 ns max, 0 ns min
-     - 10 - 0.025 - 6 = 3.975 ns
-   * - ring_out_*
-     - 60% of 10 ns = 6 ns max, 0 ns min
-     - 3.975 ns
+   * - Port group
+     - Top's part
+     - Slice's part
+     - Budget
+     - Share
+     - Top's margin
+     - Slice's margin
+BUDGET_ROWS
+
+The ring passes from node to node with no register of the top between two
+slices, so one slice's output share and the next one's input share must add
+up to more than a period. Both are 60% of the 10 ns ring period, which
+leaves 40% to each slice and 20% to the wire between them. The scan chain
+of the ring domain takes the core scan chains' shares of its own period,
+and scan_en has 40% of the core period, since its paths into the ring
+flops fall under a crossing bound of one core period. Every hold budget is
+0, as if the driving register stood at the slice edge under the slice's
+mean clock arrival.
 
 The raw resets are synchronized inside the slice, and scan_en is held by
 case analysis in each mode.
@@ -986,27 +1012,26 @@ Top outline
        and 25.8 um west of the die's centre
    * - top cells of its own
      - about 71,000, of which 42,000 are response buffer flops
-     - 104,565 at synthesis of commit 1cd4782 (104,327 on the slice view
-       before it), or 104,541 without the 24 macros as sign-off's size
-       check counts them, of which 41,984 are response buffer flops and
-       2,640 pull capture flops (96,291 for run B14, without the pull capture
-       stage and with 14 entries a port, and 92,495 at the first
-       synthesis, on an earlier slice view)
+     - 101,128 at synthesis of commit 07ea622, built for area, or 101,104
+       without the 24 macros as sign-off's size check counts them, under
+       its ceiling of 105,000; of them 39,360 are response buffer flops and
+       2,640 pull capture flops (96,291 for run B14, without the pull
+       capture stage, 104,837 with a fifteenth buffer entry a port, and
+       92,495 at the first synthesis, on an earlier slice view)
 
 Requests enter along the whole west edge into the west strip, which holds
 the port registers and the 20 ingress SRAMs in two columns of ten
 (10 x 28.0 = 280 um tall). The queue heads feed the request crossbar at the
 west end of the band. The response crossbar sits in the east half of the
 band, and the response buffers and port registers in the east strip, with
-the response pins spread along the whole east edge. The 4 x 16 x 656 =
-41,984 buffer flops (15 entries and the output register a port) take about
-5,000 um2 a port with their read multiplexers, an estimate scaled from the
-4,700 um2 of 14 entries. A port's output register must sit near its pins, since its output leaves only 486 ps for the wire,
-and the read multiplexer spans all fifteen entries, so each port's whole
+the response pins spread along the whole east edge. The 4 x 15 x 656 =
+39,360 buffer flops (14 entries and the output register a port) take about
+4,700 um2 a port with their read multiplexers. A port's output register must sit near its pins, since its output leaves only 486 ps for the wire,
+and the read multiplexer spans all fourteen entries, so each port's whole
 buffer is kept in the quarter of the east strip beside its pins. Each bit
 of a port's buffer serves one pin, so it is placed by bit: the output
 register and its last read gates stand at the pin, and the bit's other read
-gates and fifteen entries in a block of eight rows just west of them, the
+gates and fourteen entries in a block of eight rows just west of them, the
 blocks in pin order (``port_placement.tcl``). Only the incoming word, the
 write enables and the read selects then cross the port's quarter. At
 60 um the strip would hold that only at 75% density, so the east strip was
@@ -1222,8 +1247,8 @@ slice boundary paths on the pull outputs took more than the slice's budget
 left it, and that no split of the cycle left both levels a margin (see Top
 level). A pull capture register at the slice boundary now
 gives the band's wire and the 4:1 selection a cycle of their own. A pull
-therefore takes 15 cycles instead of 14, the credit loop spans 16 edges,
-and each port has 16 credits and stores 16 responses in 15 buffer entries
-and its output register. The top synthesizes to 9,191 more cells than the
-RTL of commit 3792c5d on the same slice view (95,374), and comes close to
-sign-off's size ceiling (see Top outline).
+therefore takes 15 cycles instead of 14 and the credit loop spans 16
+edges. Each port keeps 15 credits and stores 15 responses in 14 buffer
+entries and its output register, as before, because a fifteenth entry did
+not route in the east strip (Kanawha-AGG design review, L7), so a port
+that only pulls sustains 15 pulls in 16 cycles instead of one a cycle.
