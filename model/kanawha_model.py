@@ -34,7 +34,7 @@ REG_SCRATCH = 0x20
 # Top timing, in core cycles after the accepting edge
 GRANT_DELAY = 2
 RESPONSE_DELAY = 14
-PULL_CREDITS = 16
+PULL_CREDITS = 15
 CREDIT_LOOP = 16
 QUEUE_LIMIT = 62
 
@@ -351,6 +351,8 @@ class Engine:
         Returns (cycle, port, response) for every pull, in the order they leave.
         queue_delay adds cycles to a request that waited behind its predecessor,
         so that a caller can see whether an outcome depends on queue timing.
+        Every response is taken as soon as it is offered, so a pull's credit
+        is free again CREDIT_LOOP cycles after its grant.
         """
         pending = [[] for _ in range(PORTS)]
         last_cycle = [None] * PORTS
@@ -376,9 +378,10 @@ class Engine:
                     raise RequestError(f"port {port} queue would close in cycle {cycle}")
                 if ready_cycle > cycle:
                     continue
+                # Hold back a pull without a credit, and the port's later requests behind it
                 credit_returns[port] = [c for c in credit_returns[port] if c > cycle]
                 if request.opcode == OP_PULL and len(credit_returns[port]) >= PULL_CREDITS:
-                    raise RequestError(f"port {port} runs out of pull credits in cycle {cycle}")
+                    continue
                 requests[request.slice].append(port)
 
             # Grant one head a slice, round robin from the pointer

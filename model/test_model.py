@@ -314,15 +314,41 @@ def test_conversion_matches_exact_fractions():
         assert km.convert_product(element, factor, exponent) == fraction_convert(element, factor, exponent)
 
 
-def test_one_port_pulls_every_cycle_at_full_rate():
-    engine = km.Engine()
-    schedule = [(1, cycle, pull(cycle % 4 | (cycle << 2), worker=cycle)) for cycle in range(60)]
-    responses = engine.run(schedule)
-    assert [item[0] - item[2].tag for item in responses] == [16] * 60
+def pull_stream(port, cycles):
+    return [(port, cycle, pull(cycle % 4 | (cycle << 2), worker=cycle)) for cycle in range(cycles)]
 
 
-def test_one_credit_short_of_the_loop_stalls_a_pulling_port(monkeypatch):
-    monkeypatch.setattr(km, "PULL_CREDITS", km.CREDIT_LOOP - 1)
-    schedule = [(1, cycle, pull(cycle % 4 | (cycle << 2), worker=cycle)) for cycle in range(60)]
-    with pytest.raises(km.RequestError, match="runs out of pull credits"):
-        km.Engine().run(schedule)
+def test_one_port_pulls_fifteen_in_sixteen_cycles():
+    responses = km.Engine().run(pull_stream(1, 60))
+    latencies = [item[0] - item[2].tag for item in responses]
+
+    # The first 15 pulls find a credit, then the port falls one cycle behind in every 16
+    assert latencies == [16 + tag // 15 for tag in range(60)]
+    leaving = [item[0] for item in responses]
+    for start in range(leaving[15], leaving[-1] - 15):
+        assert sum(start <= cycle < start + 16 for cycle in leaving) == 15
+
+
+@pytest.mark.parametrize("credits, pulls_in_sixteen", [(14, 14), (15, 15), (16, 16), (17, 16)])
+def test_credit_count_sets_the_pull_rate(monkeypatch, credits, pulls_in_sixteen):
+    monkeypatch.setattr(km, "PULL_CREDITS", credits)
+    responses = km.Engine().run(pull_stream(1, 120))
+    leaving = [item[0] for item in responses]
+    assert sum(leaving[-1] - 16 < cycle <= leaving[-1] for cycle in leaving) == pulls_in_sixteen
+    assert [item[2].tag for item in responses] == list(range(120))
+
+
+@pytest.mark.parametrize("credits, sums", [(15, 0), (16, 65536)])
+def test_pull_waiting_for_a_credit_holds_back_the_next_request(monkeypatch, credits, sums):
+    monkeypatch.setattr(km, "PULL_CREDITS", credits)
+    target = 5 << 2 | 1
+
+    # Port 0 pulls from slices 0, 2 and 3, then updates a slot of slice 1
+    schedule = [(0, cycle, pull((cycle << 2) | (0, 2, 3)[cycle % 3], worker=cycle)) for cycle in range(16)]
+    schedule.append((0, 16, update(target, 0, [ONE] * 16)))
+
+    # Port 1 pulls that slot in the cycle in which the update would go without the wait
+    schedule.append((1, 16, pull(target, worker=0xBEEF)))
+    responses = km.Engine().run(schedule)
+    probe = next(item for item in responses if item[1] == 1)
+    assert probe[2].sums == [sums] * 16
