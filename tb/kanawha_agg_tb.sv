@@ -140,6 +140,10 @@ module kanawha_agg_tb;
   longint exact_pulls_checked;
   longint pull_latency_longest;
 
+  // Earliest dispatch of each port, for telling which pulls meet no contention
+  longint dispatch_free [PORTS];
+  longint credit_free [PORTS][$];
+
   // Reference state of the ring registers
   int ring_bound [SLICES];
   logic [15:0] ring_scale [SLICES][LANES];
@@ -310,6 +314,8 @@ module kanawha_agg_tb;
       expect_q[p].delete();
       arbitration_fifo[p].delete();
       offer_pending[p] = 0;
+      dispatch_free[p] = 0;
+      credit_free[p].delete();
     end
   endfunction
 
@@ -406,6 +412,7 @@ module kanawha_agg_tb;
     logic [31:0] address;
     expected_response response;
     pending_operation operation;
+    longint dispatch;
 
     opcode = word[319:312];
     address = word[311:280];
@@ -421,13 +428,27 @@ module kanawha_agg_tb;
     end
     if (opcode == OP_UPDATE) updates_accepted[p]++;
 
+    // Find the earliest dispatch behind the port's earlier requests and, for a pull, a free credit
+    dispatch = cycle + 2;
+    if (dispatch_free[p] > dispatch) dispatch = dispatch_free[p];
+    if (opcode == OP_PULL) begin
+      while (credit_free[p].size() > 0 && credit_free[p][0] <= dispatch) void'(credit_free[p].pop_front());
+      if (credit_free[p].size() >= PULL_CREDITS) begin
+        dispatch = credit_free[p][credit_free[p].size() - PULL_CREDITS];
+        while (credit_free[p].size() > 0 && credit_free[p][0] <= dispatch) void'(credit_free[p].pop_front());
+      end
+      credit_free[p].push_back(dispatch + CREDIT_LOOP);
+    end
+    dispatch_free[p] = dispatch + 1;
+
+    // Hold only a pull that meets no contention to the exact latency
     response = null;
     if (opcode == OP_PULL) begin
       response = new();
       response.port = p;
       response.chunk = int'(address[10:0]);
       response.accept_cycle = cycle;
-      response.exact = exact_mode[p];
+      response.exact = exact_mode[p] && (dispatch == cycle + 2);
       response.tag = word[279:264];
       expect_q[p].push_back(response);
     end
@@ -996,6 +1017,11 @@ module kanawha_agg_tb;
     issue_q[p].push_back(item);
   endtask
 
+  // Pace a pull-only stream at 15 pulls in 16 cycles, so that every pull finds a free credit
+  function automatic int pull_gap(int index);
+    return (index > 0 && index % PULL_CREDITS == 0) ? 1 : 0;
+  endfunction
+
   task automatic wait_all_ready();
     while (awaiting_ready[0] || awaiting_ready[1] || awaiting_ready[2] || awaiting_ready[3]
            || !core_judged) begin
@@ -1449,11 +1475,11 @@ module kanawha_agg_tb;
     $display("FIGURE steady_end_ns %0.1f", end_ns);
     wait_issued();
 
-    // Pull every slot back, one slice per port each cycle
+    // Pull every slot back, one slice per port in each busy cycle
     for (int i = 0; i < SLOTS; i++) begin
       for (int p = 0; p < PORTS; p++) begin
         s = (p + i) % SLICES;
-        push(p, make_request(OP_PULL, chunk_address(int'({9'(i), 2'(s)})), 16'(i), 8'h0, '0), 0);
+        push(p, make_request(OP_PULL, chunk_address(int'({9'(i), 2'(s)})), 16'(i), 8'h0, '0), pull_gap(i));
       end
     end
     drain();
@@ -1553,6 +1579,7 @@ module kanawha_agg_tb;
     longint accepted_full;
     longint rate_start_cycle;
     longint rate_start_count;
+    longint rate_count;
     real rate;
     int s;
     power_up(0);
@@ -1573,6 +1600,8 @@ module kanawha_agg_tb;
     pull_bursts(1);
 
     // Measure one port pulling every cycle
+    // Count responses, not acceptances, because the queue takes a pull every cycle while the
+    // credits let 15 of every 16 through. The window spans whole credit loops.
     $display("[%0.1f ns] pulls: port 0 pulls every cycle", $realtime);
     @(negedge core_clk);
     for (int i = 0; i < 400; i++) begin
@@ -1580,10 +1609,17 @@ module kanawha_agg_tb;
     end
     wait_cycles(100);
     rate_start_cycle = cycle;
-    rate_start_count = accepted_total[0];
-    wait_cycles(200);
-    rate = real'(accepted_total[0] - rate_start_count) / real'(cycle - rate_start_cycle);
-    $display("FIGURE pull_rate_per_cycle %0.3f", rate);
+    rate_start_count = responses_done[0];
+    wait_cycles(12 * CREDIT_LOOP);
+    rate_count = responses_done[0] - rate_start_count;
+    rate = real'(rate_count) / real'(cycle - rate_start_cycle);
+    $display("[%0.1f ns] pulls: port 0 returned %0d pulls in %0d cycles", $realtime, rate_count,
+             cycle - rate_start_cycle);
+    $display("FIGURE pull_rate_per_cycle %0.4f", rate);
+    if (rate_count * CREDIT_LOOP < (cycle - rate_start_cycle) * PULL_CREDITS) begin
+      fail($sformatf("port 0 returned %0d pulls in %0d cycles, fewer than %0d in every %0d", rate_count,
+                     cycle - rate_start_cycle, PULL_CREDITS, CREDIT_LOOP));
+    end
     drain();
 
     // Dispatch exactly the credits behind a stalled response port
@@ -1607,7 +1643,7 @@ module kanawha_agg_tb;
     for (int k = 0; k < 60; k++) begin
       for (int p = 1; p < PORTS; p++) begin
         s = (p + k) % SLICES;
-        push(p, make_request(OP_PULL, chunk_address(int'({9'(random32()), 2'(s)})), 16'(k), 8'h0, '0), 0);
+        push(p, make_request(OP_PULL, chunk_address(int'({9'(random32()), 2'(s)})), 16'(k), 8'h0, '0), pull_gap(k));
       end
     end
     while (req_ready[0] !== 1'b0) @(negedge core_clk);
@@ -2224,7 +2260,7 @@ module kanawha_agg_tb;
     for (int i = 0; i < SLOTS; i++) begin
       for (int p = 0; p < PORTS; p++) begin
         s = (p + i) % SLICES;
-        push(p, make_request(OP_PULL, chunk_address(int'({9'(i), 2'(s)})), 16'(i), 8'h0, '0), 0);
+        push(p, make_request(OP_PULL, chunk_address(int'({9'(i), 2'(s)})), 16'(i), 8'h0, '0), pull_gap(i));
       end
     end
     drain();
