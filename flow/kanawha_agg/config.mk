@@ -59,6 +59,7 @@ export PDN_TCL = $(flow_dir)/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.55
+export PRE_GLOBAL_PLACE_TCL = $(flow_dir)/boundary_registers.tcl
 export POST_GLOBAL_PLACE_TCL = $(flow_dir)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(flow_dir)/place_repair.tcl
 

@@ -154,38 +154,6 @@ foreach layer {M1 M2 M3 M4} {
 }
 puts [format "macros: keep-out %.2f %.2f %.2f %.2f" {*}$keepout]
 
-# Put a group of registers, found by the start of their names, into a region
-proc guide_registers {block name box prefix} {
-  set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region {*}[to_dbu $box]
-  $region setRegionType INCLUSIVE
-  set count 0
-  foreach inst [$block getInsts] {
-    if {[string first $prefix [string map {\\ {}} [$inst getName]]] == 0} {
-      $region addInst $inst
-      incr count
-    }
-  }
-  if {$count == 0} { error "macros: no registers start with $prefix" }
-  puts "macros: $count registers of $prefix in region $name"
-}
-
-# Keep each slice's crossbar transit register along the slice's band edge, under the
-# pins that it drives, since the slice leaves the top 40% of the period for that wire.
-# Placement keeps every other cell out of a region, so the strips stay shallow.
-set transit_depth 25.0
-dict for {index place} $places {
-  lassign $place column row orient
-  set x [set ${column}_x]
-  if {$row eq "north"} {
-    set box [list $x [expr {$north_y - $transit_depth}] [expr {$x + $slice_width}] $north_y]
-  } else {
-    set edge [expr {$south_y + $slice_height}]
-    set box [list $x $edge [expr {$x + $slice_width}] [expr {$edge + $transit_depth}]]
-  }
-  guide_registers $block transit_$index $box "u_request_crossbar.g_slice\[$index\].transit_"
-}
-
 # Return the logic cells in the cones of a set of pins, back to the registers, ports
 # and macros that feed them, or forward to those that they feed
 proc logic_cone {iterms direction} {
