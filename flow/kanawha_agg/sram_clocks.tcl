@@ -154,7 +154,21 @@ dict for {name chain} $pads_of {
 # the overloaded driver, so that they keep its arrival. In run B12 one leaf net took 16
 # loads over 93 um of the west strip and reached 66 ps against the clocks' 50 ps.
 set branch_slew_aim 45.0
+set branch_span 60.0
 set branch_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+proc sram_branch_order {first second} {
+  lassign [[$first getInst] getLocation] first_x first_y
+  lassign [[$second getInst] getLocation] second_x second_y
+  expr {$first_y != $second_y ? ($first_y < $second_y ? -1 : 1) : ($first_x < $second_x ? -1 : ($first_x > $second_x))}
+}
+
+# Return the half perimeter of the box around a list of pins' cells, in um
+proc sram_span {iterms} {
+  set xs [lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 0 }]
+  set ys [lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 1 }]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}
+}
 set branches 0
 for {set round 1} {$round <= 3} {incr round} {
   set nets {}
@@ -184,26 +198,44 @@ for {set round 1} {$round <= 3} {incr round} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
     set feed [[[$driver getInst] findITerm A] getNet]
-    set x 0
-    set y 0
-    foreach iterm $inputs {
-      lassign [[$iterm getInst] getLocation] inst_x inst_y
-      incr x $inst_x
-      incr y $inst_y
+
+    # Group the moved loads by place, in order along the strip, so that no branch's
+    # loads span more than the branch span. One branch over 158 um of the west strip
+    # drove its far gates at 53 ps as extracted on run B14, where the estimate had read
+    # it under the aim.
+    set ordered [lsort -command [list sram_branch_order] $inputs]
+    set groups {}
+    set group {}
+    foreach iterm $ordered {
+      if {[llength $group] && [sram_span [concat $group [list $iterm]]] > $branch_span} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $iterm
     }
-    set branch [odb::dbInst_create $block $branch_master sram_clock_branch_[incr branches]]
-    $branch setLocation [expr {$x / [llength $inputs]}] [expr {$y / [llength $inputs]}]
-    $branch setPlacementStatus PLACED
-    set branch_net [odb::dbNet_create $block sram_clock_branch_${branches}_out]
-    $branch_net setSigType CLOCK
-    [$branch findITerm Y] connect $branch_net
-    [$branch findITerm A] connect $feed
-    foreach iterm $inputs {
-      $iterm disconnect
-      $iterm connect $branch_net
+    lappend groups $group
+    foreach group $groups {
+      set x 0
+      set y 0
+      foreach iterm $group {
+        lassign [[$iterm getInst] getLocation] inst_x inst_y
+        incr x $inst_x
+        incr y $inst_y
+      }
+      set branch [odb::dbInst_create $block $branch_master sram_clock_branch_[incr branches]]
+      $branch setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      $branch setPlacementStatus PLACED
+      set branch_net [odb::dbNet_create $block sram_clock_branch_${branches}_out]
+      $branch_net setSigType CLOCK
+      [$branch findITerm Y] connect $branch_net
+      [$branch findITerm A] connect $feed
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $branch_net
+      }
+      puts [format "sram clocks: %s reached %.1f ps, %d gates and pads moved behind %s, over %.1f um" \
+        $net_name $worst [llength $group] [$branch getName] [sram_span $group]]
     }
-    puts [format "sram clocks: %s reached %.1f ps, %d gates and pads moved behind %s" \
-      $net_name $worst [llength $inputs] [$branch getName]]
     incr changes
   }
   if {!$changes} break
@@ -213,9 +245,11 @@ for {set round 1} {$round <= 3} {incr round} {
 
 # Give a gate whose output or input edge is still over the aim a stronger size, or its
 # driver one, since repair leaves clock nets alone. In run B13 the single-strength gates
-# drove their first tree buffer at up to 52 ps as extracted.
+# drove their first tree buffer at up to 52 ps as extracted. The drivers' sizes start at
+# the smallest pad, because a padded gate's input is driven by its last pad, and the net
+# into a gate's first pad is judged as well.
 set gate_sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R}
-set driver_sizes {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set driver_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 proc sram_worst_load_slew {net} {
   set worst 0.0
   foreach iterm [$net getITerms] {
@@ -241,10 +275,17 @@ for {set round 1} {$round <= 3} {incr round} {
     if {[sram_worst_load_slew [[$gate findITerm GCLK] getNet]] > $branch_slew_aim} {
       incr changes [sram_upsize $gate $gate_sizes]
     }
-    set input_net [[$gate findITerm CLK] getNet]
-    set driver [$input_net getFirstOutput]
-    if {$driver ne "NULL" && [sram_worst_load_slew $input_net] > $branch_slew_aim} {
-      incr changes [sram_upsize [$driver getInst] $driver_sizes]
+    set inputs [list [$gate findITerm CLK]]
+    set name [$gate getName]
+    if {[dict exists $pads_of $name] && [llength [dict get $pads_of $name]]} {
+      lappend inputs [[lindex [dict get $pads_of $name] 0] findITerm A]
+    }
+    foreach input $inputs {
+      set input_net [$input getNet]
+      set driver [$input_net getFirstOutput]
+      if {$driver ne "NULL" && [sram_worst_load_slew $input_net] > $branch_slew_aim} {
+        incr changes [sram_upsize [$driver getInst] $driver_sizes]
+      }
     }
   }
   if {!$changes} break
