@@ -60,6 +60,9 @@ set blockages {}
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   if {[$box yMin] < $band_ly || [$box yMax] > $band_uy} continue
+
+  # Skip the halos that placement leaves around the SRAMs, which belong to their instances
+  if {[$blockage getInstance] ne "NULL"} continue
   set closed {}
   foreach obstruction [$block getObstructions] {
     set shape [$obstruction getBBox]

@@ -92,6 +92,34 @@ if {![env_var_equals ECO_REPAIR_SETUP 0]} {
 # under the margin; ten passes bound it
 repair_timing_helper -hold -max_iterations 10
 
+# Pad the ends that hold repair left short, on their own branch, one buffer a round in
+# front of the pin, where setup has 40 ps to give. On the first layout with the pull
+# capture stage, 24 scan inputs in the response buffers kept -11.8 ps at the fast corner
+# through hold repair (RSZ-0064), while their flops' data run on to the read
+# multiplexer; once those were padded, 8 port input registers read -7.1 ps.
+set hold_pads 0
+set setup_short {}
+for {set round 1} {$round <= 3} {incr round} {
+  set short {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -slack_max 0] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} continue
+    set setup [get_property $pin slack_max]
+    if {![string is double -strict $setup] || $setup < 40.0} {
+      dict set setup_short [get_full_name $pin] 1
+      continue
+    }
+    lappend short $pin
+  }
+  if {![llength $short]} break
+  foreach pin [lsort -unique $short] {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name hold_pad -net_name hold_pad
+    incr hold_pads
+  }
+  estimate_parasitics -global_routing
+}
+puts "eco: $hold_pads pad buffers on ends short of hold, [dict size $setup_short] left for want of setup slack"
+
 # Place the new and resized cells only: every other cell is locked where it stands
 set locked 0
 foreach inst [$block getInsts] {
