@@ -373,7 +373,7 @@ records describe.
        the same place.
      - serious
      - 14 entries and 15 credits a port, as before the capture stage
-       (commit 07ea622). A port that only pulls then sustains 15 pulls in
+       (commit 07ea622). A port that only pulls is then served 15 pulls in
        16 cycles, and the pull latency stays 15 cycles.
      - the route judge of the top (``make top-route-check``), the bench's
        pull rate (``make bench-figures``, at least 15/16 a cycle) and the

@@ -592,8 +592,9 @@ Where requests meet
      - It waits at the head, with the port's later requests behind it,
        and is dispatched two edges after a response leaves the port. Its
        latency grows by the wait. While respP_ready has stayed high, this
-       happens only to a port that pulls on 16 edges in a row, whose
-       sixteenth pull waits one cycle.
+       happens only to a port that offers more than 15 pulls in 16
+       cycles. Its queue then grows by one request every 16 cycles, and
+       each later pull waits longer.
    * - respP_ready stays low.
      - Up to 15 responses wait in the port's buffer and output register,
        and none is lost. The

@@ -213,7 +213,7 @@ reaches four operations a cycle when the four queue heads target four
 different slices. The testbench reports the sustained rate as the line
 ``FIGURE peak_gelem_per_s`` and must show at least 75.0.
 
-A port whose respP_ready stays high sustains 15 pulls in 16 cycles (see
+A port whose respP_ready stays high is served 15 pulls in 16 cycles (see
 Pull credits). A pull that
 meets no contention (an empty queue, a head granted at once and a free
 credit) shows respP_valid 15 cycles after the edge that accepted it, and its
@@ -272,10 +272,12 @@ credit is taken on edge A+2. The response transfers out of the port on
 A+16 at the earliest, the credit return is registered on that edge and
 counted one edge later, and a pull can use the credit again for a dispatch
 on A+18. The credit loop therefore spans 16 edges, one more than there are
-credits. A port that only pulls, with respP_ready high, sustains 15 pulls
-in 16 cycles: every sixteenth pull waits one cycle at the head for a
-credit, and the pulls that find a free credit meet the 15-cycle latency.
-No standing backlog builds up. The eight credits first planned did not
+credits. A port that only pulls, with respP_ready high, is served 15 pulls
+in 16 cycles. If it offers at most that many, every pull finds a free
+credit, meets the 15-cycle latency and leaves no backlog. If it offers a
+pull every cycle, one pull in 16 waits a cycle at the head for a credit,
+the port's queue grows by one request every 16 cycles, and each later pull
+waits longer, until the queue is full and the port's ready falls. The eight credits first planned did not
 cover the loop (Kanawha-AGG design review, R2-1). A sixteenth credit would
 give one pull a cycle, but it needs a fifteenth buffer entry a port, and
 the east strip that holds the buffers did not route with it (Kanawha-AGG
@@ -846,13 +848,17 @@ as the slice's constraints do.
   budget and less the worst slack of the group's paths in the slice's own
   timing at SS against its constraints.
 * The budget of a group is its delay outside the slice in the slice's
-  constraints, a whole percent of the period. It sits near the middle of
-  the group's spare time (826 ps less both parts), so that each level keeps
-  at least 85 ps (10% of the period) beyond its measured part.
+  constraints, a whole percent of the period, chosen so that each level
+  keeps at least 85 ps (10% of the period) beyond its measured part.
 
-The shares were set from the transit registers' trial placement and the
-third-pass slice, with the pull outputs left at 50%, and the table gives
-the parts measured on layouts BUDGET_RUN. Every group keeps both margins.
+The operation inputs' shares split their spare time (826 ps less both
+parts) evenly, as measured on a trial placement of the transit registers
+and the third-pass slice, and rounded to whole percents. The pull outputs
+kept 50%, which leaves the slice its margin on pull_sums and
+pull_versions, and slice_ready takes 65%, since the top's part after it is
+the longest. The table gives the parts measured on the top of run B18
+after its ECO and the fourth-pass slice. Every group keeps both margins: the top at least 122 ps
+(op_iteration) and the slice at least 85.8 ps (pull_versions).
 
 .. list-table:: Slice timing budget
    :header-rows: 1
@@ -865,7 +871,111 @@ the parts measured on layouts BUDGET_RUN. Every group keeps both margins.
      - Share
      - Top's margin
      - Slice's margin
-BUDGET_ROWS
+   * - op_valid
+     - 208.7 ps
+     - 245.5 ps
+     - 417.0 ps
+     - 49%
+     - 208.3 ps
+     - 163.5 ps
+   * - op_kind
+     - 254.5 ps
+     - 244.5 ps
+     - 434.0 ps
+     - 51%
+     - 179.5 ps
+     - 147.5 ps
+   * - op_slot
+     - 283.5 ps
+     - 253.4 ps
+     - 417.0 ps
+     - 49%
+     - 133.5 ps
+     - 155.6 ps
+   * - op_iteration
+     - 278.0 ps
+     - 248.0 ps
+     - 400.0 ps
+     - 47%
+     - 122.0 ps
+     - 178.0 ps
+   * - op_worker
+     - 296.5 ps
+     - 242.5 ps
+     - 434.0 ps
+     - 51%
+     - 137.5 ps
+     - 149.5 ps
+   * - op_port
+     - 236.9 ps
+     - 258.3 ps
+     - 434.0 ps
+     - 51%
+     - 197.1 ps
+     - 133.7 ps
+   * - op_elements
+     - 284.9 ps
+     - 267.6 ps
+     - 425.5 ps
+     - 50%
+     - 140.6 ps
+     - 132.9 ps
+   * - scan_in[0:2]
+     - 181.1 ps
+     - 242.2 ps
+     - 382.9 ps
+     - 45%
+     - 201.8 ps
+     - 200.9 ps
+   * - pull_valid
+     - 261.1 ps
+     - 168.2 ps
+     - 425.5 ps
+     - 50%
+     - 164.4 ps
+     - 232.3 ps
+   * - pull_port
+     - 189.2 ps
+     - 255.2 ps
+     - 425.5 ps
+     - 50%
+     - 236.3 ps
+     - 145.3 ps
+   * - pull_tag
+     - 166.7 ps
+     - 262.4 ps
+     - 425.5 ps
+     - 50%
+     - 258.8 ps
+     - 138.1 ps
+   * - pull_sums
+     - 209.2 ps
+     - 306.7 ps
+     - 425.5 ps
+     - 50%
+     - 216.3 ps
+     - 93.8 ps
+   * - pull_versions
+     - 207.5 ps
+     - 314.7 ps
+     - 425.5 ps
+     - 50%
+     - 218.0 ps
+     - 85.8 ps
+   * - slice_ready
+     - 412.5 ps
+     - 180.4 ps
+     - 553.1 ps
+     - 65%
+     - 140.6 ps
+     - 92.5 ps
+   * - scan_out[0:2]
+     - 25.6 ps
+     - 320.1 ps
+     - 340.4 ps
+     - 40%
+     - 314.8 ps
+     - 165.5 ps
 
 The ring passes from node to node with no register of the top between two
 slices, so one slice's output share and the next one's input share must add
@@ -1251,4 +1361,4 @@ therefore takes 15 cycles instead of 14 and the credit loop spans 16
 edges. Each port keeps 15 credits and stores 15 responses in 14 buffer
 entries and its output register, as before, because a fifteenth entry did
 not route in the east strip (Kanawha-AGG design review, L7), so a port
-that only pulls sustains 15 pulls in 16 cycles instead of one a cycle.
+that only pulls is served 15 pulls in 16 cycles instead of one a cycle.
