@@ -141,14 +141,14 @@ start = "build/eco_top/results/asap7/kanawha_agg/b0/6_0_routed.def"
 keep = ["outline", "ports", "pins", "pin_order", "clock_tree", "logic"]
 reason = "revision B0 is an ECO on the routed base top that may only resize cells and add buffers and delay cells"
 
-# The routed base top has 182,714 instances as sign-off's placed_cells counts them: the
-# 543,074 components of its DEF less 250,490 decap, 94,337 filler and 15,509 tap cells,
+# The routed base top has 201,744 instances as sign-off's placed_cells counts them: the
+# 554,474 components of its DEF less 241,070 decap, 96,127 filler and 15,509 tap cells,
 # the 20 ingress SRAMs and the four slices. The ECO may add 3% of them and move 2%,
 # rounded down.
 [[goal]]
 figure = "cells_added"
-max = 5481
+max = 6052
 
 [[goal]]
 figure = "cells_moved"
-max = 3654
+max = 4034
