@@ -222,3 +222,53 @@ slice abstract, are estimates too.
      - 0
      - 6,337 / 6,338 (slices), 32,469 / 32,485 (tops)
      - 23c30f8
+   * - :doc:`slice-a0-fourth-pass`
+     - agg_slice
+     - GDS, sign-off (SIGNOFF PASS)
+     - +8.5
+     - 0
+     - +12.2
+     - 0 after detailed route
+     - 0
+     - 6,394 (17,784 with SRAMs)
+     - 9b6fce2
+   * - :doc:`top-a0-boundary` (B15)
+     - kanawha_agg
+     - final report before the ECO
+     - -163.6
+     - -13,168
+     - +29.1
+     - 14,361 gcell edges over the adjusted capacity at global route
+     - 0
+     - not read
+     - 1cd4782 and a working copy of the placement scripts
+   * - :doc:`top-a0-boundary` (B16, ECO)
+     - kanawha_agg
+     - post-route ECO, route not closed
+     - -100.0 (before the ECO)
+     - -1,392 (before the ECO)
+     - -11.9 at FF (before the ECO)
+     - 10,153 gcell edges at global route
+     - 3,962 after the ECO
+     - not read
+     - 1cd4782 and a working copy of the placement scripts
+   * - :doc:`top-a0-boundary` (B17)
+     - kanawha_agg
+     - detailed route, stopped
+     - not reached
+     - not reached
+     - not reached
+     - 14,322 gcell edges at global route
+     - 891
+     - not read
+     - 1cd4782, a working copy, die 535.608 um
+   * - :doc:`top-a0-boundary` (B18, ECO)
+     - kanawha_agg
+     - GDS after the ECO
+     - -9.4 (flow's extraction), +3.2 (OpenROAD's)
+     - -29.3 (flat timing)
+     - -6.2 at FF (one end)
+     - 10,445 gcell edges at global route
+     - 0
+     - 34,776
+     - 295832e
