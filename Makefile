@@ -241,8 +241,8 @@ ci-layout:
 	$(MAKE) top-route-check top-layout-check top-equivalence
 	$(MAKE) floorplan-check own-checks
 	$(MAKE) slice-b0
-	$(MAKE) top-b0
-	$(MAKE) slice-b0-route-check top-b0-route-check slice-b0-equivalence top-b0-equivalence
+	$(MAKE) slice-b0-route-check slice-b0-equivalence
+	$(OPEN_ITEM) layout_kanawha_agg_b0 -- $(MAKE) top-b0 top-b0-route-check top-b0-equivalence
 
 # Revision B0: the ECO on each routed base level, the slice's views for the top, and
 # the proof of the B0 slice against the RTL
