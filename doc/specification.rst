@@ -1294,10 +1294,11 @@ undefined, so you apply both resets before functional use.
 RTL freeze
 ==========
 
-The RTL of both levels is frozen at commit 1cd4782, the last change that a
-layout run called for (the pull capture register at the slice boundary,
-row PC-1 of the Kanawha-AGG design review). The one before it was commit
-3792c5d (the response output register loaded by enable, row L2). A later
+The RTL of both levels is frozen at commit 07ea622, the last change that a
+layout run called for (15 credits and 14 buffer entries a port, row L7 of
+the Kanawha-AGG design review), which keeps the pull capture register of
+commit 1cd4782 (row PC-1). The one before them was commit 3792c5d (the
+response output register loaded by enable, row L2). A later
 change to rtl/ needs a reason from a report, a review or a failing test,
 given in its commit message and in the record of the run that found it.
 

@@ -272,3 +272,23 @@ slice abstract, are estimates too.
      - 0
      - 34,776
      - 295832e
+   * - :doc:`b0-eco-on-boundary` (slice)
+     - agg_slice, B0
+     - ECO to GDS, sign-off (SIGNOFF PASS)
+     - +9.0
+     - 0
+     - +7.2 (10 ps uncertainty)
+     - not applicable
+     - 0
+     - 6,395
+     - 95f66c4
+   * - :doc:`b0-eco-on-boundary` (top)
+     - kanawha_agg, B0
+     - ECO, route not closed
+     - -2.9 (the ECO's estimates)
+     - -3.9 (the ECO's estimates)
+     - +1.4 (10 ps, the ECO's estimates)
+     - not applicable
+     - 28
+     - not read
+     - 64a4580

@@ -10,74 +10,85 @@ at 1.175 GHz the engine peaks at 75.2 G elements/s. The design is implemented in
 PDK, as revision A0 and as revision B0, an ECO on A0's routed databases with 10 ps of hold
 uncertainty and a 75 ps limit on data transitions.
 
-![Placed top level, run B14](runs/images/top-a0-closure.png)
+![Placed top level, run B18](runs/images/top-a0-boundary.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the design review table is `doc/design_review.rst`, and the notes for
 chip integration (views, pins, clocks, resets, power, bump map and how to rebuild each view)
-are in `doc/integration.rst`.
+are in `doc/integration.rst`, with the slice timing budget in `doc/slice_budget.rst` and the
+clock insertion delays in `doc/clock_insertion.rst`.
 
 ## Status
 
 Sign-off is the `signoff` command; only its verdict SIGNOFF PASS counts as signed off.
 
-Release 1.0 is commit 23c30f8. From a clean checkout of it, one run of `make signoff`
-rebuilt both levels of both revisions to GDS, the ECOs included, and ended with every
-step passed: the sign-off command gave SIGNOFF PASS on all four configurations, and the
-project's checks of both revisions pass (`runs/release-1.0.rst`, 5 h 52 min). Later commits
-change documents and comments only.
+Release 1.0 is commit 23c30f8, the last release signed off: from a clean checkout of it,
+one run of `make signoff` gave SIGNOFF PASS on all four configurations and every project
+check passed (`runs/release-1.0.rst`). Its layouts are reproduced from that commit.
 
-- A0 slice: signed off, SIGNOFF PASS (28 checks) in the release run, as on the 62%
-  outline before (`runs/slice-a0-third-pass.rst`).
-- A0 top: signed off, SIGNOFF PASS (29 checks, DRC and LVS included) in the release
-  run; its layout is that of run B14 (`runs/top-a0-closure.rst`), the same final DEF.
-- B0 slice: signed off, SIGNOFF PASS (29 checks) in the release run. The ECO adds 19
-  cells and moves none (`runs/slice-b0-eco.rst`).
-- B0 top: signed off, SIGNOFF PASS (30 checks, DRC and LVS included) in the release
-  run. The ECO adds 271 cells and moves 3 of 182,714 (`runs/top-b0-eco.rst`).
-- Both revisions pass the project's checks (flat timing and skew across the hierarchy,
-  hold buffers, SLVT share, utilization, scan flushes and the four-state reset run) on
-  the release run's layouts, both B0 netlists are proved equal to the RTL, and `make
-  handoff` built every view of both revisions and levels from the release run's build.
-- Open: sign-off's configurations of B0 cannot hold the B0 constraints to B0's margins,
-  since the locked A0 limits bind first; that stands in `signoff/pending` as a tool row,
-  with `make flat-timing-b0` and the ECOs' own transition count standing in.
+Release 1.1 is not made yet. The commits since release 1.0 hold its work, and the figures
+below come from the layouts that they build, named by run:
 
-The RTL is frozen at commit 3792c5d (see the specification, section RTL freeze).
+- Slice port budgets by group. The slice's constraints and sign-off configurations give
+  each port group its own share of the period, derived in the specification (Timing
+  budgets). The top's transit registers and the new pull capture registers stand beside
+  the slice pins, and on run B18 every group of the generated table (`doc/slice_budget.rst`)
+  is within its budget, the top by at least 122 ps and the slice by at least 85.8 ps.
+  `make slice-budget` fails where a group is over; on the release 1.0 table it fails 13
+  of 15 groups.
+- The pull capture register in the RTL (commit 1cd4782, with 15 credits and 14 buffer
+  entries a port since commit 07ea622): a pull takes 15 cycles, and a port that only
+  pulls is served 15 pulls in 16 cycles (design review rows PC-1 and L7).
+- The project's clock net check (`make clock-nets-NAME`), which reads every pin of every
+  clock net at SS on each sign-off run's extraction, and the clock insertion delays of
+  both levels, revisions and corners in the hand-off (`doc/clock_insertion.rst`).
+- A0 slice, fourth pass (`runs/slice-a0-fourth-pass.rst`): signed off again, SIGNOFF PASS (28 checks) on this layout, and 0 clock net pins over 50 ps on sign-off's extraction (worst 45.0 ps).
+- B0 slice, ECO on the fourth pass (`runs/b0-eco-on-boundary.rst`): signed off, SIGNOFF PASS (29 checks); the ECO adds 29 cells and moves none of 48,537.
+- A0 top, run B18 (`runs/top-a0-boundary.rst`): not signed off, and sign-off was not run.
+  The flow's own extraction reads setup at -9.4 ps in the response buffers' read path
+  (OpenROAD's extraction, as sign-off extracts, +3.2 ps), one port input register misses
+  hold at FF by 6.2 ps, the core clock skew across the hierarchy is 172 ps against 120 ps,
+  and 57 clock net pins read over 50 ps (worst 233.2 ps). All come from the east strip,
+  whose middle is half again as crowded as on run B14 and has not been mended.
+- B0 top, ECO on run B18: not built. Its ECO starts from 923 data pins over 75 ps, adds 2,435 cells and moves 783 to mend them and hold with 10 ps, and its route ends with 28 router markers in the east strip, so the final report's extraction refuses the layout (row `layout_kanawha_agg_b0`).
+- Every miss stands in `signoff/pending` with its figure, cause and the attempts made.
+  The tool row of release 1.0 (sign-off's B0 configurations cannot hold the SDC to B0's
+  margins) stands too.
+- A weakness of the bench: the random configuration of `test=collide` sets the factors
+  of lags 0 and 1 to zero or a denormal, so its random collision rounds add zero to the
+  sums and show order only in the versions and stale counts.
+
+The RTL is frozen at commit 07ea622 (see the specification, section RTL freeze).
 
 ## Targets
 
-Figures of A0 come from the layouts of commit b643c67 (slice of commit 92c0f33), those of
-B0 from commit d2be3c7 (ECOs on those layouts); each line names its run. The release run
-of commit 23c30f8 rebuilt all four layouts exactly (the same final DEF files), and the
-figures marked sign-off are those of its four sign-off runs (`runs/release-1.0.rst`),
-which read the same values as the earlier runs of these layouts.
+Each figure names the run that made it. S4 is the fourth-pass slice and B18 the top run
+of `runs/top-a0-boundary.rst`, both built from commit 295832e and the commits
+before it; B0-S4 and B0-B18 are their B0 ECOs (`runs/b0-eco-on-boundary.rst`). Sign-off
+figures are from the sign-off runs of S4 and B0-S4, flat timing and checks from the
+project's make targets on the same layouts. Figures of release 1.0 are in
+`runs/release-1.0.rst`.
 
 | Target | Specification | A0 slice | A0 top | B0 slice | B0 top |
 |---|---|---|---|---|---|
-| core clock, setup at SS | 851 ps | +9.0 ps (sign-off) | +12.0 ps (sign-off), +12.7 ps (flat timing) | +5.8 ps (sign-off) | +3.6 ps (sign-off, whole run), +1.6 ps (flat timing of the B0 hierarchy) |
-| hold at FF | 5 ps uncertainty (A0), 10 ps (B0) | +14.5 ps (sign-off) | +10.8 ps (sign-off), +8.9 ps (flat timing) | +9.5 ps with 10 ps (sign-off) | +6.4 ps with 10 ps (sign-off) |
-| hold with B0's 10 ps in flat timing | at least 0 (DR-9) | | +3.9 ps, both modes | | +6.0 ps, both modes (B0 hierarchy) |
-| data transition | 100 ps (A0), 75 ps (B0) | 81.0 ps worst at SS | 0 pins over at sign-off's SS | 66.5 ps worst | 0 pins over 75 ps |
-| clock transition | 50 ps | 23.5 ps at a register clock pin (TT) | 34.3 ps at a register clock pin; 2 SRAM clock gate inputs at 53.2 and 50.7 ps in the flow's report, which sign-off passes | frozen | frozen; sign-off's clock slew 29.4 ps (TT) |
-| core-domain skew | 120 ps across the hierarchy | | 89.0 ps at SS, 52.9 ps at FF (flat timing) | | 89.0 ps at SS, 52.9 ps at FF (flat timing of the B0 hierarchy) |
-| hold buffers | under 7% of cell area | 2.48% | 2.41% | 2.48% | 2.41% |
+| core clock, setup at SS | 851 ps | +8.5 ps (S4, sign-off) | -9.4 ps flat timing and the flow's extraction, +3.2 ps OpenROAD's extraction (B18) | +9.0 ps (B0-S4, sign-off) | -2.9 ps on the ECO's estimates before its route; no final report (B0-B18) |
+| hold at FF | 5 ps uncertainty (A0), 10 ps (B0) | +12.2 ps (S4, sign-off) | -6.2 ps at one end (B18, OpenROAD's extraction) | +7.2 ps with 10 ps (B0-S4, sign-off) | +1.4 ps with 10 ps on the ECO's estimates (B0-B18) |
+| data transition | 100 ps (A0), 75 ps (B0) | sign-off's electrical check passed (S4) | not read by sign-off | 0 pins over 75 ps (B0-S4 ECO count) | 4 pins over 75 ps on the ECO's estimates (B0-B18) |
+| clock net transition, every pin at SS | 50 ps | 0 of 7,307 pins over, worst 45.0 ps (S4, `make clock-nets-agg_slice` on sign-off's extraction) | 57 pins over, worst 233.2 ps (B18, `make clock-nets-kanawha_agg` on OpenROAD's extraction) | 0 of 7,307 pins over, worst 45.0 ps (B0-S4, sign-off's extraction) | 56 pins over (B0-B18 ECO count) |
+| slice budget, budget less worst top part | at least 0 in every group | | at least 122 ps (B18, `make slice-budget`) | | not run, no B0 top |
+| core-domain skew | 120 ps across the hierarchy | | 172.0 ps at SS, 130.3 ps at FF (B18, flat timing) | | not run, no B0 top |
+| hold buffers | under 7% of cell area | 2.81% (S4) | 3.94% (B18) | 2.81% (B0-S4) | not read |
 | SLVT share | at most 25% | 0% | 0% | 0% | 0% |
-| slice utilization | 62% (61 to 63%) | 62.12% of a 28,535 um2 die | | 62.13% | |
+| slice utilization | 62% | 62.32% of a 28,535 um2 die (S4, floorplan check) | | 62.33% (B0-S4) | |
 | channels | at most 12 um, plain | | 11.52 um, blocked to cells and signals | | |
 | top aspect ratio | about 1.2:1 | | 524.088 x 442.16 um, 1.185:1 | | |
-| static IR drop | 0.6% slice, 2.4% top | 0.317% VDD, 0.329% VSS | 1.23% VDD, 1.70% VSS (sign-off, 238-bump map) | 0.329% worst rail | 1.70% worst rail (sign-off) |
-| ECO cells added / moved | at most 3% / 2% of the routed A0 cells | | | 19 / 0 of 48,998 | 271 / 3 of 182,714 |
-| throughput | 75 G elements/s | 75.206 (bench, `FIGURE peak_gelem_per_s`) | | | |
-| pull latency and rate | 16 cycles, one pull a cycle a port | 14 cycles, 1.000 a cycle (bench) | | | |
-| cells at synthesis | about 30,000 a slice, top under 105,000 | 29,693 | 96,291 | | |
+| static IR drop | 0.6% slice, 2.4% top | 0.329% worst rail (S4, sign-off) | not run | 0.329% worst rail (B0-S4, sign-off) | not run |
+| ECO cells added / moved | at most 3% / 2% of the routed A0 cells | | | 29 / 0 of 48,537 (B0-S4) | 2,435 / 783 of 201,744, route not closed (B0-B18) |
+| throughput | 75 G elements/s | 75.206 (bench, `FIGURE peak_gelem_per_s`, commit 07ea622's RTL) | | | |
+| pull latency and rate | 16 cycles; the rate as the specification states it | 15 cycles, 0.9375 a cycle (bench, 15 pulls in 16 cycles) | | | |
+| cells at synthesis | about 30,000 a slice, top under 105,000 | 29,693 | 101,128 | | |
 
-Runs: A0 slice `runs/slice-a0-third-pass.rst`; A0 top `runs/top-a0-closure.rst` (B14);
-B0 `runs/slice-b0-eco.rst` and `runs/top-b0-eco.rst`; the B0 columns' hold buffers, SLVT,
-utilization and skew are from `make own-checks-b0`, and every sign-off figure is from the
-release run (`runs/release-1.0.rst`); the bench figures are from the bench
-runs `test=workload` and `test=pulls` (commit b5d7641). Figures that rest on the SRAMs'
-typical-only views are estimates.
+Figures that rest on the SRAMs' typical-only views are estimates.
 
 ## Needed tools
 
@@ -102,12 +113,12 @@ placement, macro and grid checks, judges each routed level's router markers and 
 against `signoff/pending` (the B0 levels too), proves the routed netlists of both
 revisions against the RTL, and runs the
 floorplan check, flat timing and skew across the hierarchy, the cell mix check, the scan
-flush of both levels and the four-state reset run. A miss of one of the project's checks
+flush of both levels, the four-state reset run and the slice budget table. A miss of one of the project's checks
 passes only where `signoff/pending` lists it, and a listed row that no longer misses fails.
 
 `make signoff` rebuilds both levels of both revisions from a clean checkout to GDS, runs
-the sign-off command on all four configurations in `signoff/` and the project's checks of
-both revisions, and sums up each step's status and time (`make release-summary`); it runs
+the sign-off command on all four configurations in `signoff/`, the clock net check on each
+sign-off run's extraction and the project's checks of both revisions, and sums up each step's status and time (`make release-summary`); it runs
 outside CI. `make handoff`
 writes the hand-off views of both revisions and levels into `build/handoff`, and `make
 flat-timing-b0` times the B0 hierarchy flat.
@@ -127,4 +138,4 @@ flat-timing-b0` times the B0 hierarchy flat.
 | `signoff/` | sign-off configurations, locked limits and open items (`signoff/pending`) |
 | `runs/` | the run table and a record of each run that decided something |
 | `eco/` | the B0 ECO's script and settings of each level |
-| `doc/` | the specification, interface, review table, integration notes, pin order and slice budget |
+| `doc/` | the specification, interface, review table, integration notes, pin order, slice budget and clock insertion table |
