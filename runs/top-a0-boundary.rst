@@ -129,6 +129,14 @@ What makes the strip more crowded than B14, with the same 14 entries, has not be
 the crossbar registers now stand further west (x 295 to 383 um against 355 to 434 um),
 and the synthesis is built for area. The misses stand in ``signoff/pending``.
 
+Two probes narrow it down. Built for the balanced goal, the synthesis gives the same
+101,128 cells and area, so the goal is not the cause. A diagnostic run of B18 to global
+route with the crossbar registers left to placement (the capture regions kept, a working
+copy of ``boundary_registers.tcl``) gave 3,136 congested cells in the strip's middle,
+between B14's 2,489 and B18's 3,858: the crossbar regions account for part of the
+crowding, and something of the capture stage itself for the rest. That run's setup at
+the tree stage was -6.2 ps at the same port input register.
+
 .. image:: images/top-a0-boundary.png
 
 What was not run
