@@ -134,8 +134,8 @@ Two probes narrow it down. Built for the balanced goal, the synthesis gives the 
 route with the crossbar registers left to placement (the capture regions kept, a working
 copy of ``boundary_registers.tcl``) gave 3,136 congested cells in the strip's middle,
 between B14's 2,489 and B18's 3,858: the crossbar regions account for part of the
-crowding, and something of the capture stage itself for the rest. That run's setup at
-the tree stage was -6.2 ps at the same port input register.
+crowding, and something of the capture stage itself for the rest. That run's hold repair at
+global route ended at -6.2 ps at the same port input register.
 
 .. image:: images/top-a0-boundary.png
 
