@@ -73,7 +73,7 @@ project's make targets on the same layouts. Figures of release 1.0 are in
 |---|---|---|---|---|---|
 | core clock, setup at SS | 851 ps | +8.5 ps (S4, sign-off) | -9.4 ps flat timing and the flow's extraction, +3.2 ps OpenROAD's extraction (B18) | +9.0 ps (B0-S4, sign-off) | -2.9 ps on the ECO's estimates before its route; no final report (B0-B18) |
 | hold at FF | 5 ps uncertainty (A0), 10 ps (B0) | +12.2 ps (S4, sign-off) | -6.2 ps at one end (B18, OpenROAD's extraction) | +7.2 ps with 10 ps (B0-S4, sign-off) | +1.4 ps with 10 ps on the ECO's estimates (B0-B18) |
-| data transition | 100 ps (A0), 75 ps (B0) | sign-off's electrical check passed (S4) | not read by sign-off | 0 pins over 75 ps (B0-S4 ECO count) | 4 pins over 75 ps on the ECO's estimates (B0-B18) |
+| data transition | 100 ps (A0), 75 ps (B0) | sign-off's electrical check passed (S4) | not read, sign-off not run | 0 pins over 75 ps (B0-S4 ECO count) | 4 pins over 75 ps on the ECO's estimates (B0-B18) |
 | clock net transition, every pin at SS | 50 ps | 0 of 7,307 pins over, worst 45.0 ps (S4, `make clock-nets-agg_slice` on sign-off's extraction) | 57 pins over, worst 233.2 ps (B18, `make clock-nets-kanawha_agg` on OpenROAD's extraction) | 0 of 7,307 pins over, worst 45.0 ps (B0-S4, sign-off's extraction) | 56 pins over (B0-B18 ECO count) |
 | slice budget, budget less worst top part | at least 0 in every group | | at least 122 ps (B18, `make slice-budget`) | | not run, no B0 top |
 | core-domain skew | 120 ps across the hierarchy | | 172.0 ps at SS, 130.3 ps at FF (B18, flat timing) | | not run, no B0 top |
@@ -86,7 +86,7 @@ project's make targets on the same layouts. Figures of release 1.0 are in
 | ECO cells added / moved | at most 3% / 2% of the routed A0 cells | | | 29 / 0 of 48,537 (B0-S4) | 2,435 / 783 of 201,744, route not closed (B0-B18) |
 | throughput | 75 G elements/s | 75.206 (bench, `FIGURE peak_gelem_per_s`, commit 07ea622's RTL) | | | |
 | pull latency and rate | 16 cycles; the rate as the specification states it | 15 cycles, 0.9375 a cycle (bench, 15 pulls in 16 cycles) | | | |
-| cells at synthesis | about 30,000 a slice, top under 105,000 | 29,693 | 101,128 | | |
+| cells at synthesis | about 30,000 a slice, top under 105,000 | 29,377 (S4) | 101,128 (B18) | | |
 
 Figures that rest on the SRAMs' typical-only views are estimates.
 
