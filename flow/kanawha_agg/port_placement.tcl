@@ -6,9 +6,13 @@ set site [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]
 set row_height [$site getHeight]
 
-# Share of the rows that the placed cells take, the rest left to legalization, the tree
-# and repair, and the rows of a tile of response bits
-set slot_fill 0.7
+# Largest share of the rows that the placed cells take, the rest left to legalization,
+# the tree and repair; the width kept free at the strip's west edge for legalization; and
+# the rows of a tile of response bits. The tiles spread over the strip's whole width:
+# filled to 0.7 they took 66 of its 84 um, the west 18 um stayed empty and the rest stood
+# at 80% after repair, which crowded the strip's middle.
+set slot_fill_limit 0.7
+set strip_margin 2.16
 set tile_rows 8
 
 # Return the driver of a net
@@ -227,12 +231,25 @@ foreach bit $east_bits {
 }
 set per_row [tcl::mathfunc::max {*}[dict values $row_bits]]
 set per_tile [tcl::mathfunc::max {*}[dict values $tile_bits]]
-set output_slot [expr {int([port_typical [lmap bit $east_bits { port_widths [lindex $bit 1] }]] / $slot_fill)}]
+set output_width [port_typical [lmap bit $east_bits { port_widths [lindex $bit 1] }]]
 set block_width [expr {[port_typical [lmap bit $east_bits { port_widths [lindex $bit 2] }]] / $tile_rows}]
-set block_slot [expr {int(ceil($block_width / $slot_fill / $site_width)) * $site_width}]
-set used [expr {$per_row * $output_slot + $per_tile * $block_slot}]
-puts [format "port placement: %d response bits in tiles of %d rows, up to %d a tile; %.1f of the east strip's %.1f um" \
-  [llength $east_bits] $tile_rows $per_tile [expr {$used / double($dbu)}] [expr {($strip_ux - $strip_lx) / double($dbu)}]]
+proc port_slots {fill} {
+  upvar output_width output_width block_width block_width site_width site_width per_row per_row per_tile per_tile
+  set output_slot [expr {int($output_width / $fill)}]
+  set block_slot [expr {int(ceil($block_width / $fill / $site_width)) * $site_width}]
+  list $output_slot $block_slot [expr {$per_row * $output_slot + $per_tile * $block_slot}]
+}
+
+# Fill the slots as little as the strip's width allows, and no more than the limit
+set room [expr {$strip_ux - $strip_lx - round($strip_margin * $dbu)}]
+set slot_fill [expr {min($slot_fill_limit, ($per_row * $output_width + $per_tile * $block_width) / double($room))}]
+lassign [port_slots $slot_fill] output_slot block_slot used
+while {$used > $room && $slot_fill < $slot_fill_limit} {
+  set slot_fill [expr {min($slot_fill_limit, $slot_fill + 0.005)}]
+  lassign [port_slots $slot_fill] output_slot block_slot used
+}
+puts [format "port placement: %d response bits in tiles of %d rows, up to %d a tile, slots filled to %.3f; %.1f of the east strip's %.1f um" \
+  [llength $east_bits] $tile_rows $per_tile $slot_fill [expr {$used / double($dbu)}] [expr {($strip_ux - $strip_lx) / double($dbu)}]]
 if {$used > $strip_ux - $strip_lx} { error "port placement: the response tiles do not fit in the east strip" }
 
 # Report where global placement left the registers
