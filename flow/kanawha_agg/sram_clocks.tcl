@@ -214,6 +214,13 @@ for {set round 1} {$round <= 3} {incr round} {
       lappend group $iterm
     }
     lappend groups $group
+    # A branch stands at its loads' middle, or halfway to the feed's driver where that is
+    # further than the branch span: in run B20 a branch at its one gate, 150 um from the
+    # tree buffer that fed it, read 90.0 ps at its input as extracted with that buffer
+    # at the largest size
+    set feed_driver [$feed getFirstOutput]
+    lassign [[[expr {$feed_driver ne "NULL" ? $feed_driver : $driver}] getInst] getLocation] feed_x feed_y
+    set dbu [$block getDbUnitsPerMicron]
     foreach group $groups {
       set x 0
       set y 0
@@ -222,8 +229,14 @@ for {set round 1} {$round <= 3} {incr round} {
         incr x $inst_x
         incr y $inst_y
       }
+      set x [expr {$x / [llength $group]}]
+      set y [expr {$y / [llength $group]}]
+      if {abs($x - $feed_x) + abs($y - $feed_y) > $branch_span * $dbu} {
+        set x [expr {($x + $feed_x) / 2}]
+        set y [expr {($y + $feed_y) / 2}]
+      }
       set branch [odb::dbInst_create $block $branch_master sram_clock_branch_[incr branches]]
-      $branch setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      $branch setLocation $x $y
       $branch setPlacementStatus PLACED
       set branch_net [odb::dbNet_create $block sram_clock_branch_${branches}_out]
       $branch_net setSigType CLOCK
@@ -286,6 +299,16 @@ for {set round 1} {$round <= 3} {incr round} {
       if {$driver ne "NULL" && [sram_worst_load_slew $input_net] > $branch_slew_aim} {
         incr changes [sram_upsize [$driver getInst] $driver_sizes]
       }
+    }
+  }
+
+  # The nets that feed the branch buffers too: a branch stands at its loads, and in run
+  # B19 one fed from a tree buffer 150 um away read 98.8 ps at its input as extracted
+  for {set index 1} {$index <= $branches} {incr index} {
+    set feed [[[$block findInst sram_clock_branch_$index] findITerm A] getNet]
+    set driver [$feed getFirstOutput]
+    if {$driver ne "NULL" && [sram_worst_load_slew $feed] > $branch_slew_aim} {
+      incr changes [sram_upsize [$driver getInst] $driver_sizes]
     }
   }
   if {!$changes} break
