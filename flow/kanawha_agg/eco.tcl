@@ -83,7 +83,54 @@ global_route -start_incremental
 # leaves setup alone.
 set slew_margin [expr {[env_var_exists_and_non_empty ECO_SLEW_MARGIN] ? $::env(ECO_SLEW_MARGIN) : 0}]
 repair_design -slew_margin $slew_margin
+#
+# Setup repair keeps a margin over zero (ECO_SETUP_MARGIN, in ps): this stage times on
+# OpenROAD's extraction, but the final report that the route judge reads extracts with
+# the flow's own, which read the worst setup 12.7 ps (run B18) and 5.4 ps (run B19) lower;
+# repaired to 15 ps on run B20, a read path there still read 2.5 ps short on the flow's
+# own extraction and +5.4 ps or more on OpenROAD's.
 if {![env_var_equals ECO_REPAIR_SETUP 0]} {
+  set ::env(SETUP_SLACK_MARGIN) [expr {[env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 25}]
+  set setup_margin $::env(SETUP_SLACK_MARGIN)
+
+  # First take out the hold buffers on those paths that hold can spare. On run B21 the
+  # port input registers were the worst ends (+2.7 ps), behind seven hold buffers of
+  # about 40 ps each at the slow corner, and read +51.5 ps of hold at the fast one. A
+  # buffer goes where every pin that it drives keeps hold repair's margin and 25 ps more,
+  # over the largest such buffer's delay at the fast corner; one buffer a path a round.
+  set hold_spare [expr {$::env(HOLD_SLACK_MARGIN) + 25.0}]
+  set given_back 0
+  for {set round 1} {$round <= 6} {incr round} {
+    set names {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 5000 -slack_max $setup_margin] {
+      foreach point [lreverse [get_property $path points]] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {$inst eq "NULL" || ![string match hold* [$inst getName]] || [dict exists $names [$inst getName]]} continue
+        set spare 1
+        foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+          set hold [get_property $load slack_min]
+          if {![string is double -strict $hold] || $hold < $hold_spare} {
+            set spare 0
+            break
+          }
+        }
+        if {$spare} {
+          dict set names [$inst getName] 1
+          break
+        }
+      }
+    }
+    if {![dict size $names]} break
+    # Time on with the extracted wires of the nets that stay. With every wire estimated
+    # from the global route after each round (run B21), this step took out 1,130
+    # buffers, hold repair then put one back on the worst port input register, and the
+    # routed top read +2.0 ps there; timed so, it takes out 1,082 and reads +8.5 ps
+    remove_buffers {*}[dict keys $names]
+    incr given_back [dict size $names]
+  }
+  puts "eco: $given_back hold buffers taken out of paths short of setup"
   repair_timing_helper -setup
 }
 
@@ -93,20 +140,40 @@ if {![env_var_equals ECO_REPAIR_SETUP 0]} {
 repair_timing_helper -hold -max_iterations 10
 
 # Pad the ends that hold repair left short, on their own branch, one buffer a round in
-# front of the pin, where setup has 40 ps to give. On the first layout with the pull
-# capture stage, 24 scan inputs in the response buffers kept -11.8 ps at the fast corner
-# through hold repair (RSZ-0064), while their flops' data run on to the read
-# multiplexer; once those were padded, 8 port input registers read -7.1 ps.
+# front of a pin where setup has 40 ps to give: the end itself, or else the latest cell
+# input on its shortest path that has. On the first layout with the pull capture stage,
+# 24 scan inputs in the response buffers kept -11.8 ps at the fast corner through hold
+# repair (RSZ-0064), while their flops' data run on to the read multiplexer; once those
+# were padded, 8 port input registers read -7.1 ps. One port input register, clocked
+# late in its tree, kept -16.5 ps on run B20 with under 40 ps of setup at its own input,
+# which its longest paths from other ports set; three rounds took it to +0.5 ps, so six.
+proc eco_pad_pin {path} {
+  set points [get_property $path points]
+  for {set index [expr {[llength $points] - 1}]} {$index >= 0} {incr index -1} {
+    set pin [get_property [lindex $points $index] pin]
+    if {[get_property $pin is_port]} break
+    if {[get_property $pin direction] ne "input"} continue
+    set setup [get_property $pin slack_max]
+    if {[string is double -strict $setup] && $setup >= 40.0} {
+      return $pin
+    }
+  }
+  return ""
+}
+# The pads aim at 5 ps (ECO_PAD_GOAL): padded only to zero on run B20, that end read
+# +0.5 ps on OpenROAD's extraction and -3.0 ps on the flow's own
+set pad_goal [expr {[env_var_exists_and_non_empty ECO_PAD_GOAL] ? $::env(ECO_PAD_GOAL) : 5}]
 set hold_pads 0
 set setup_short {}
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 6} {incr round} {
   set short {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -slack_max 0] {
-    set pin [get_property $path endpoint]
-    if {[get_property $pin is_port]} continue
-    set setup [get_property $pin slack_max]
-    if {![string is double -strict $setup] || $setup < 40.0} {
-      dict set setup_short [get_full_name $pin] 1
+  set setup_short {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -slack_max $pad_goal] {
+    set end [get_property $path endpoint]
+    if {[get_property $end is_port]} continue
+    set pin [eco_pad_pin $path]
+    if {$pin eq ""} {
+      dict set setup_short [get_full_name $end] 1
       continue
     }
     lappend short $pin
