@@ -856,9 +856,9 @@ parts) evenly, as measured on a trial placement of the transit registers
 and the third-pass slice, and rounded to whole percents. The pull outputs
 kept 50%, which leaves the slice its margin on pull_sums and
 pull_versions, and slice_ready takes 65%, since the top's part after it is
-the longest. The table gives the parts measured on the top of run B18
-after its ECO and the fourth-pass slice. Every group keeps both margins: the top at least 122 ps
-(op_iteration) and the slice at least 85.8 ps (pull_versions).
+the longest. The table gives the parts measured on the top of run B21
+after its ECO and the fourth-pass slice. Every group keeps both margins: the top at least 106.4 ps
+(slice_ready) and the slice at least 85.8 ps (pull_versions).
 
 .. list-table:: Slice timing budget
    :header-rows: 1
@@ -872,109 +872,109 @@ after its ECO and the fourth-pass slice. Every group keeps both margins: the top
      - Top's margin
      - Slice's margin
    * - op_valid
-     - 208.7 ps
+     - 185.7 ps
      - 245.5 ps
      - 417.0 ps
      - 49%
-     - 208.3 ps
+     - 231.3 ps
      - 163.5 ps
    * - op_kind
-     - 254.5 ps
+     - 238.2 ps
      - 244.5 ps
      - 434.0 ps
      - 51%
-     - 179.5 ps
+     - 195.8 ps
      - 147.5 ps
    * - op_slot
-     - 283.5 ps
+     - 247.0 ps
      - 253.4 ps
      - 417.0 ps
      - 49%
-     - 133.5 ps
+     - 170.0 ps
      - 155.6 ps
    * - op_iteration
-     - 278.0 ps
+     - 258.5 ps
      - 248.0 ps
      - 400.0 ps
      - 47%
-     - 122.0 ps
+     - 141.5 ps
      - 178.0 ps
    * - op_worker
-     - 296.5 ps
+     - 265.9 ps
      - 242.5 ps
      - 434.0 ps
      - 51%
-     - 137.5 ps
+     - 168.1 ps
      - 149.5 ps
    * - op_port
-     - 236.9 ps
+     - 232.7 ps
      - 258.3 ps
      - 434.0 ps
      - 51%
-     - 197.1 ps
+     - 201.3 ps
      - 133.7 ps
    * - op_elements
-     - 284.9 ps
+     - 261.6 ps
      - 267.6 ps
      - 425.5 ps
      - 50%
-     - 140.6 ps
+     - 163.9 ps
      - 132.9 ps
    * - scan_in[0:2]
-     - 181.1 ps
+     - 181.3 ps
      - 242.2 ps
      - 382.9 ps
      - 45%
-     - 201.8 ps
+     - 201.6 ps
      - 200.9 ps
    * - pull_valid
-     - 261.1 ps
+     - 273.5 ps
      - 168.2 ps
      - 425.5 ps
      - 50%
-     - 164.4 ps
+     - 152.0 ps
      - 232.3 ps
    * - pull_port
-     - 189.2 ps
+     - 201.7 ps
      - 255.2 ps
      - 425.5 ps
      - 50%
-     - 236.3 ps
+     - 223.8 ps
      - 145.3 ps
    * - pull_tag
-     - 166.7 ps
+     - 179.1 ps
      - 262.4 ps
      - 425.5 ps
      - 50%
-     - 258.8 ps
+     - 246.4 ps
      - 138.1 ps
    * - pull_sums
-     - 209.2 ps
+     - 214.6 ps
      - 306.7 ps
      - 425.5 ps
      - 50%
-     - 216.3 ps
+     - 210.9 ps
      - 93.8 ps
    * - pull_versions
-     - 207.5 ps
+     - 214.4 ps
      - 314.7 ps
      - 425.5 ps
      - 50%
-     - 218.0 ps
+     - 211.1 ps
      - 85.8 ps
    * - slice_ready
-     - 412.5 ps
+     - 446.7 ps
      - 180.4 ps
      - 553.1 ps
      - 65%
-     - 140.6 ps
+     - 106.4 ps
      - 92.5 ps
    * - scan_out[0:2]
-     - 25.6 ps
+     - 29.4 ps
      - 320.1 ps
      - 340.4 ps
      - 40%
-     - 314.8 ps
+     - 311.0 ps
      - 165.5 ps
 
 The ring passes from node to node with no register of the top between two
