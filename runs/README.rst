@@ -272,6 +272,46 @@ slice abstract, are estimates too.
      - 0
      - 34,776
      - 295832e
+   * - :doc:`top-a0-strip` (B19, ECO)
+     - kanawha_agg
+     - GDS after the ECO
+     - +3.4 (OpenROAD's extraction), +6.6 (flow's)
+     - 0
+     - +11.7 at FF
+     - 2,481 gcell edges at global route
+     - 0
+     - not read
+     - cac3786
+   * - :doc:`top-a0-strip` (B20, ECO)
+     - kanawha_agg
+     - GDS after the ECO
+     - +4.1 (OpenROAD's extraction), -3.9 (flow's)
+     - -3.9 (flow's)
+     - +1.2 at FF (flow's)
+     - 2,277 gcell edges at global route
+     - 0
+     - not read
+     - cac3786 and working copies of later scripts
+   * - :doc:`top-a0-strip` (B21, ECO)
+     - kanawha_agg
+     - GDS after the ECO
+     - +8.5 (OpenROAD's extraction), +14.5 (flow's)
+     - 0
+     - +10.2 at FF
+     - 1,652 gcell edges at global route
+     - 0
+     - 34,538
+     - dc9660d
+   * - :doc:`top-a0-strip` (B0 on B21)
+     - kanawha_agg, B0
+     - ECO to GDS
+     - +8.5 (OpenROAD's extraction), +11.9 (flow's)
+     - 0
+     - +6.5 (10 ps uncertainty)
+     - not applicable
+     - 0
+     - not read
+     - dc9660d
    * - :doc:`b0-eco-on-boundary` (slice)
      - agg_slice, B0
      - ECO to GDS, sign-off (SIGNOFF PASS)
