@@ -1,7 +1,8 @@
 # Revision B0 ECO on a routed level
 
 source $::env(SCRIPTS_DIR)/load.tcl
-source [file join [file dirname [file normalize [info script]]] .. scripts clock_net_pins.tcl]
+set ::eco_dir [file dirname [file normalize [info script]]]
+source [file join $::eco_dir .. scripts clock_net_pins.tcl]
 
 # Start from the routed base layout, timed with the B0 constraints
 set from $::env(ECO_FROM)
@@ -99,80 +100,69 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::
   -verbose {*}$::env(ECO_HOLD_OPTIONS)
 eco_report "after hold repair"
 
-# Place the new and resized cells only, with every unchanged cell locked in place
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  if {[is_counted $inst]} {
-    if {![dict exists $cells_before $name]} continue
-    if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+# Place the new and resized cells only, with every cell unchanged since the snapshot
+# locked in place
+proc eco_place {snapshot} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[is_counted $inst]} {
+      if {![dict exists $snapshot $name]} continue
+      if {[lindex [dict get $snapshot $name] 0] ne [[$inst getMaster] getName]} continue
+    }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Count added, resized, moved and removed cells
-set changed {}
-set added 0
-set resized 0
-set moved 0
-foreach inst [$block getInsts] {
-  if {![is_counted $inst]} continue
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {![dict exists $cells_before $name]} {
-    dict set changed $name 1
-    incr added
-    continue
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-  lassign [dict get $cells_before $name] master_before x y
-  if {$master ne $master_before} {
-    dict set changed $name 1
-    incr resized
-  }
-  if {[list $x $y] ne [$inst getLocation]} {
-    dict set changed $name 1
-    incr moved
-  }
-}
-set removed 0
-dict for {name record} $cells_before {
-  if {[$block findInst $name] eq "NULL"} {
-    incr removed
-  }
+  check_placement -verbose
 }
 
-# Destroy the wires of each net whose pins changed or that reaches a changed cell
-set touched 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  set redo [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
-  foreach iterm [$net getITerms] {
-    if {$redo} break
-    set redo [dict exists $changed [[$iterm getInst] getName]]
+# Return the cells added, resized or moved since a snapshot
+proc eco_changed {snapshot} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_counted $inst]} continue
+    set name [$inst getName]
+    if {![dict exists $snapshot $name]} {
+      dict set changed $name added
+      continue
+    }
+    lassign [dict get $snapshot $name] master_before x y
+    if {[[$inst getMaster] getName] ne $master_before} {
+      dict set changed $name resized
+    } elseif {[list $x $y] ne [$inst getLocation]} {
+      dict set changed $name moved
+    }
   }
-  if {!$redo} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr touched
+  return $changed
 }
-puts [format "eco: %d cells added (%.2f%%), %d resized, %d moved (%.2f%%), %d removed; %d nets to route again" \
-  $added [expr {100.0 * $added / $start_cells}] $resized $moved [expr {100.0 * $moved / $start_cells}] \
-  $removed $touched]
 
-# Route the touched nets between the kept wires
-global_route -end_incremental
-set drc_report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
-set route_args [list -output_drc $drc_report -verbose 1]
+# Destroy the wires of each net whose pins changed since a snapshot or that reaches a
+# changed cell, and return their count
+proc eco_unwire {nets changed} {
+  set touched 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set redo [expr {![dict exists $nets $name] || [dict get $nets $name] ne [net_pins $net]}]
+    foreach iterm [$net getITerms] {
+      if {$redo} break
+      set redo [dict exists $changed [[$iterm getInst] getName]]
+    }
+    if {!$redo} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
+  }
+  return $touched
+}
 
 # Count the markers in the router's last report
 proc eco_markers {report} {
@@ -182,15 +172,98 @@ proc eco_markers {report} {
   regexp -all -line {^violation type:} $text
 }
 
-# Route, and route again from the wires as they stand while markers remain
-detailed_route {*}$route_args
-set markers [eco_markers $drc_report]
-for {set retry 1} {$markers > 0 && $retry <= 3} {incr retry} {
-  puts "eco: $markers router markers; routing again, call $retry"
+# Route the touched nets between the kept wires, and route again from the wires as they
+# stand while markers remain
+proc eco_route {} {
+  global_route -end_incremental
+  set drc_report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+  set route_args [list -output_drc $drc_report -verbose 1]
   detailed_route {*}$route_args
   set markers [eco_markers $drc_report]
+  for {set retry 1} {$markers > 0 && $retry <= 3} {incr retry} {
+    puts "eco: $markers router markers; routing again, call $retry"
+    detailed_route {*}$route_args
+    set markers [eco_markers $drc_report]
+  }
+  return $markers
 }
+
+eco_place $cells_before
+set touched [eco_unwire $nets_before [eco_changed $cells_before]]
+set markers [eco_route]
 puts "eco: $markers router markers after the route"
+
+# Extract the routed result with OpenROAD's extractor, which sign-off runs, and mend the
+# data pins that it reads over 75 ps in further rounds (ECO_SLEW_ROUNDS, none unless set):
+# wires of new and resized cells are estimated above, and on the top of run B21 sign-off
+# read 23 such pins over the limit (up to 141 ps) where the ECO had estimated none
+proc eco_extract {round} {
+  set def $::env(RESULTS_DIR)/6_0_eco_round$round.def
+  set spef $::env(RESULTS_DIR)/6_0_eco_round$round.spef
+  write_def $def
+  set extractor [expr {[info exists ::env(EXTRACT_EXE)] ? $::env(EXTRACT_EXE) : "openroad"}]
+  exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef \
+    $extractor -no_splash -no_init -threads $::env(NUM_CORES) -exit \
+    [file join $::eco_dir .. flow common extract.tcl] > $::env(LOG_DIR)/6_0_eco_extract$round.log 2>@1
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+set slew_rounds [expr {[env_var_exists_and_non_empty ECO_SLEW_ROUNDS] ? $::env(ECO_SLEW_ROUNDS) : 0}]
+for {set round 1} {$round <= $slew_rounds && $markers == 0} {incr round} {
+  eco_extract $round
+  eco_report "extracted, round $round"
+  with_output_to_variable text {report_check_types -max_slew -violators -digits 2}
+  if {![regexp -all -line {^\S+\s+75\.00\s} $text]} break
+  set cells_round {}
+  foreach inst [$block getInsts] {
+    if {[is_counted $inst]} {
+      dict set cells_round [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+  }
+  set nets_round {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set nets_round [$net getName] [net_pins $net]
+    }
+  }
+  global_route -start_incremental
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+  eco_report "after transition repair, round $round"
+  eco_place $cells_round
+  incr touched [eco_unwire $nets_round [eco_changed $cells_round]]
+  set markers [eco_route]
+  puts "eco: $markers router markers after the route of round $round"
+}
+
+# Count added, resized, moved and removed cells against the routed base
+set added 0
+set resized 0
+set moved 0
+foreach inst [$block getInsts] {
+  if {![is_counted $inst]} continue
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    incr added
+    continue
+  }
+  lassign [dict get $cells_before $name] master_before x y
+  if {[[$inst getMaster] getName] ne $master_before} {
+    incr resized
+  }
+  if {[list $x $y] ne [$inst getLocation]} {
+    incr moved
+  }
+}
+set removed 0
+dict for {name record} $cells_before {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+puts [format "eco: %d cells added (%.2f%%), %d resized, %d moved (%.2f%%), %d removed; %d nets to route again" \
+  $added [expr {100.0 * $added / $start_cells}] $resized $moved [expr {100.0 * $moved / $start_cells}] \
+  $removed $touched]
 
 # Record the counts under the route stage's key for markers, so that the route
 # judge reads this stage as it reads the flow's

@@ -16,6 +16,12 @@ export TOP_SDC_FILE = $(ECO_SDC_FILE)
 # the nets that it changes
 export ECO_SLEW_MARGIN = 10
 
+# Rounds of transition repair on OpenROAD's extraction of the routed result, after the
+# first route: on run B21 the estimates read no data pin over 75 ps and sign-off read 23,
+# since new nets detour in the east strip's mouth (one of 5 um took 76 um of wire); the
+# extractions of the rounds read 23, 4, 2 and 0 pins over
+export ECO_SLEW_ROUNDS = 4
+
 # Setup repair at the slow corner. The transition repair's buffers on the response
 # paths took setup to -136 ps on the ECO's estimates, and resizing 22 cells gave it back.
 export ECO_REPAIR_SETUP = 1
