@@ -305,13 +305,13 @@ slice abstract, are estimates too.
    * - :doc:`top-a0-strip` (B0 on B21)
      - kanawha_agg, B0
      - ECO to GDS
-     - +8.5 (OpenROAD's extraction), +11.9 (flow's)
+     - +8.5 (OpenROAD's extraction), +6.6 (flow's)
      - 0
      - +6.5 (10 ps uncertainty)
      - not applicable
      - 0
      - not read
-     - dc9660d
+     - fcc9579
    * - :doc:`b0-eco-on-boundary` (slice)
      - agg_slice, B0
      - ECO to GDS, sign-off (SIGNOFF PASS)

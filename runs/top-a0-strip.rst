@@ -139,11 +139,17 @@ check, the cell mix check, the top's scan flush and the four-state reset run pas
 B0 ECO on B21
 -------------
 
-``make top-b0`` on B21 starts from 63 data pins over 75 ps (B18: 923), adds 416 cells
-(0.21%), resizes 370 and moves 4 (0.00%) of 197,380, and routes with 0 router markers.
-Its final report on the B0 constraints reads setup +8.5 ps at SS and hold +6.5 ps at FF
-with 10 ps of uncertainty; the route judge (``make top-b0-route-check``) reads +11.9 ps
-and +6.5 ps, and the proof against the RTL (``make top-b0-equivalence``) passes.
+``make top-b0`` on B21 starts from 63 data pins over 75 ps (B18: 923). Its first version
+added 416 cells, moved 4 and routed with 0 router markers, and its estimates read no
+data pin over 75 ps, but sign-off's electrical check (run with ``--only`` on that layout)
+read 23 at SS, up to 141 ps: nets of the new buffers detour in the east strip's mouth, one
+between two buffers 5 um apart on 76 um of wire. The ECO now extracts its routed result
+with OpenROAD's extractor, as sign-off does, mends the pins over the limit and routes
+again, in up to four rounds (commit fcc9579). The rounds' extractions read 23, 4, 2 and
+0 pins over. The ECO adds 442 cells (0.22%), resizes 369 and moves 4 (0.00%) of 197,380,
+with 0 router markers. Its final report on the B0 constraints reads setup +8.5 ps at SS
+and hold +6.5 ps at FF with 10 ps of uncertainty; the route judge (``make
+top-b0-route-check``) reads +6.6 ps and +6.5 ps.
 
 .. image:: images/top-a0-strip.png
 
