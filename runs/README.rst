@@ -294,8 +294,8 @@ slice abstract, are estimates too.
      - cac3786 and working copies of later scripts
    * - :doc:`top-a0-strip` (B21, ECO)
      - kanawha_agg
-     - GDS after the ECO
-     - +8.5 (OpenROAD's extraction), +14.5 (flow's)
+     - GDS after the ECO, sign-off (SIGNOFF PASS)
+     - +8.1 (sign-off), +14.5 (flow's extraction)
      - 0
      - +10.2 at FF
      - 1,652 gcell edges at global route

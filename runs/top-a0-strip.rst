@@ -136,6 +136,18 @@ Run B21
 The proof of the routed netlist against the RTL (``make top-equivalence``), the floorplan
 check, the cell mix check, the top's scan flush and the four-state reset run pass on B21.
 
+Sign-off of B21
+---------------
+
+``signoff run signoff/kanawha_agg.toml -j 10 --record`` on B21 took 137 min and ended::
+
+    SIGNOFF PASS kanawha_agg: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures (``runs/signoff.csv``): setup +8.1 ps at SS, hold +10.4 ps at FF, static drop
+1.70% on the worst rail, clock skew 44.1 ps at the registers, 731.6 mW. The clock net
+check on its extraction (``make clock-nets-kanawha_agg``) reads 0 of 59,681 pins over 50
+ps, worst 48.3 ps at an SRAM write gate's clock input.
+
 B0 ECO on B21
 -------------
 
