@@ -163,6 +163,13 @@ with 0 router markers. Its final report on the B0 constraints reads setup +8.5 p
 and hold +6.5 ps at FF with 10 ps of uncertainty; the route judge (``make
 top-b0-route-check``) reads +6.6 ps and +6.5 ps.
 
+Sign-off's checks were run alone on it (``signoff run signoff/kanawha_agg_b0.toml --only
+frozen,placement,corners,parasitics,slack,electrical,clocks,goals``): frozen, placement,
+parasitics, slack, corners and electrical passed, with setup +8.8 ps at SS and hold
++6.5 ps at FF with 10 ps of uncertainty in its timer's figures, and no data pin over 75
+ps. ``make clock-nets-kanawha_agg_b0`` on that extraction reads 0 of 59,681 clock net pins
+over 50 ps. The full sign-off run of the B0 top was not made.
+
 .. image:: images/top-a0-strip.png
 
 The picture is B21's placement (that of B19): the response tiles now fill the east strip

@@ -10,7 +10,7 @@ at 1.175 GHz the engine peaks at 75.2 G elements/s. The design is implemented in
 PDK, as revision A0 and as revision B0, an ECO on A0's routed databases with 10 ps of hold
 uncertainty and a 75 ps limit on data transitions.
 
-![Placed top level, run B18](runs/images/top-a0-boundary.png)
+![Placed top level, run B21](runs/images/top-a0-strip.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the design review table is `doc/design_review.rst`, and the notes for
@@ -26,34 +26,43 @@ Release 1.0 is commit 23c30f8, the last release signed off: from a clean checkou
 one run of `make signoff` gave SIGNOFF PASS on all four configurations and every project
 check passed (`runs/release-1.0.rst`). Its layouts are reproduced from that commit.
 
-Release 1.1 is not made yet. The commits since release 1.0 hold its work, and the figures
-below come from the layouts that they build, named by run:
+Release 1.1 is not made yet: its clean-checkout `make signoff` has not been run. The
+commits since release 1.0 hold its work, and the figures below come from the layouts that
+they build, named by run:
 
 - Slice port budgets by group. The slice's constraints and sign-off configurations give
   each port group its own share of the period, derived in the specification (Timing
-  budgets). The top's transit registers and the new pull capture registers stand beside
-  the slice pins, and on run B18 every group of the generated table (`doc/slice_budget.rst`)
-  is within its budget, the top by at least 122 ps and the slice by at least 85.8 ps.
-  `make slice-budget` fails where a group is over; on the release 1.0 table it fails 13
-  of 15 groups.
+  budgets). The top's transit registers and the pull capture registers stand beside the
+  slice pins, and on run B21 every group of the generated table (`doc/slice_budget.rst`)
+  is within its budget, the top by at least 106.4 ps and the slice by at least 85.8 ps
+  (B0 top: 106.3 ps). `make slice-budget` fails where a group is over; on the release 1.0
+  table it fails 13 of 15 groups.
 - The pull capture register in the RTL (commit 1cd4782, with 15 credits and 14 buffer
   entries a port since commit 07ea622): a pull takes 15 cycles, and a port that only
   pulls is served 15 pulls in 16 cycles (design review rows PC-1 and L7).
 - The project's clock net check (`make clock-nets-NAME`), which reads every pin of every
   clock net at SS on each sign-off run's extraction, and the clock insertion delays of
-  both levels, revisions and corners in the hand-off (`doc/clock_insertion.rst`).
-- A0 slice, fourth pass (`runs/slice-a0-fourth-pass.rst`): signed off again, SIGNOFF PASS (28 checks) on this layout, and 0 clock net pins over 50 ps on sign-off's extraction (worst 45.0 ps).
-- B0 slice, ECO on the fourth pass (`runs/b0-eco-on-boundary.rst`): signed off, SIGNOFF PASS (29 checks); the ECO adds 29 cells and moves none of 48,537.
-- A0 top, run B18 (`runs/top-a0-boundary.rst`): not signed off, and sign-off was not run.
-  The flow's own extraction reads setup at -9.4 ps in the response buffers' read path
-  (OpenROAD's extraction, as sign-off extracts, +3.2 ps), one port input register misses
-  hold at FF by 6.2 ps, the core clock skew across the hierarchy is 172 ps against 120 ps,
-  and 57 clock net pins read over 50 ps (worst 233.2 ps). All come from the east strip,
-  whose middle is half again as crowded as on run B14 and has not been mended.
-- B0 top, ECO on run B18: not built. Its ECO starts from 923 data pins over 75 ps, adds 2,435 cells and moves 783 to mend them and hold with 10 ps, and its route ends with 28 router markers in the east strip, so the final report's extraction refuses the layout (row `layout_kanawha_agg_b0`).
-- Every miss stands in `signoff/pending` with its figure, cause and the attempts made.
-  The tool row of release 1.0 (sign-off's B0 configurations cannot hold the SDC to B0's
-  margins) stands too.
+  both levels, revisions and corners in the hand-off (`doc/clock_insertion.rst`, timed on
+  the layouts below).
+- A0 slice, fourth pass (`runs/slice-a0-fourth-pass.rst`): signed off, SIGNOFF PASS (28
+  checks), and 0 clock net pins over 50 ps on sign-off's extraction (worst 45.0 ps).
+- B0 slice, ECO on the fourth pass (`runs/b0-eco-on-boundary.rst`): signed off, SIGNOFF
+  PASS (29 checks); the ECO adds 29 cells and moves none of 48,537.
+- A0 top, run B21 (`runs/top-a0-strip.rst`): the east strip's crowding of run B18 is
+  mended (its response tiles now fill the strip's whole width), and the route is closed:
+  0 router markers, setup +8.5 ps at SS and hold +10.4 ps at FF on OpenROAD's
+  extraction, skew across the hierarchy 84.1 ps. Signed off: SIGNOFF PASS (29 checks) on
+  this layout, setup +8.1 ps and hold +10.4 ps, and 0 of 59,681 clock net pins over 50 ps
+  on sign-off's extraction (worst 48.3 ps).
+- B0 top, ECO on run B21 (`runs/top-a0-strip.rst`): routed with 0 router markers, 442
+  cells added and 4 moved of 197,380, setup +8.5 ps and hold +6.5 ps with 10 ps, 0 data
+  pins over 75 ps on OpenROAD's extraction. Not signed off: its full sign-off run was
+  not made. Sign-off run with `--only` on it passed the frozen, placement, parasitics,
+  slack, corners and electrical checks (setup +8.8 ps, hold +6.5 ps with 10 ps, no data
+  pin over 75 ps), and `make clock-nets-kanawha_agg_b0` on that extraction reads 0 of
+  59,681 pins over 50 ps.
+- `signoff/pending` holds the tool row of release 1.0 (sign-off's B0 configurations
+  cannot hold the SDC to B0's margins), tried again with this sign-off version.
 - A weakness of the bench: the random configuration of `test=collide` sets the factors
   of lags 0 and 1 to zero or a denormal, so its random collision rounds add zero to the
   sums and show order only in the versions and stale counts.
@@ -62,31 +71,31 @@ The RTL is frozen at commit 07ea622 (see the specification, section RTL freeze).
 
 ## Targets
 
-Each figure names the run that made it. S4 is the fourth-pass slice and B18 the top run
-of `runs/top-a0-boundary.rst`, both built from commit 295832e and the commits
-before it; B0-S4 and B0-B18 are their B0 ECOs (`runs/b0-eco-on-boundary.rst`). Sign-off
-figures are from the sign-off runs of S4 and B0-S4, flat timing and checks from the
-project's make targets on the same layouts. Figures of release 1.0 are in
-`runs/release-1.0.rst`.
+Each figure names the run that made it. S4 is the fourth-pass slice (commit 295832e and
+the commits before it) and B21 the top run of `runs/top-a0-strip.rst` (commit dc9660d);
+B0-S4 and B0-B21 are their B0 ECOs (B0-B21 from commit fcc9579). Sign-off figures are
+from the sign-off runs of S4, B0-S4 and B21 and from sign-off's checks run alone with
+`--only` on B0-B21, flat timing and checks from the project's make targets on the same
+layouts. Figures of release 1.0 are in `runs/release-1.0.rst`.
 
 | Target | Specification | A0 slice | A0 top | B0 slice | B0 top |
 |---|---|---|---|---|---|
-| core clock, setup at SS | 851 ps | +8.5 ps (S4, sign-off) | -9.4 ps flat timing and the flow's extraction, +3.2 ps OpenROAD's extraction (B18) | +9.0 ps (B0-S4, sign-off) | -2.9 ps on the ECO's estimates before its route; no final report (B0-B18) |
-| hold at FF | 5 ps uncertainty (A0), 10 ps (B0) | +12.2 ps (S4, sign-off) | -6.2 ps at one end (B18, OpenROAD's extraction) | +7.2 ps with 10 ps (B0-S4, sign-off) | +1.4 ps with 10 ps on the ECO's estimates (B0-B18) |
-| data transition | 100 ps (A0), 75 ps (B0) | sign-off's electrical check passed (S4) | not read, sign-off not run | 0 pins over 75 ps (B0-S4 ECO count) | 4 pins over 75 ps on the ECO's estimates (B0-B18) |
-| clock net transition, every pin at SS | 50 ps | 0 of 7,307 pins over, worst 45.0 ps (S4, `make clock-nets-agg_slice` on sign-off's extraction) | 57 pins over, worst 233.2 ps (B18, `make clock-nets-kanawha_agg` on OpenROAD's extraction) | 0 of 7,307 pins over, worst 45.0 ps (B0-S4, sign-off's extraction) | 56 pins over (B0-B18 ECO count) |
-| slice budget, budget less worst top part | at least 0 in every group | | at least 122 ps (B18, `make slice-budget`) | | not run, no B0 top |
-| core-domain skew | 120 ps across the hierarchy | | 172.0 ps at SS, 130.3 ps at FF (B18, flat timing) | | not run, no B0 top |
-| hold buffers | under 7% of cell area | 2.81% (S4) | 3.94% (B18) | 2.81% (B0-S4) | not read |
+| core clock, setup at SS | 851 ps | +8.5 ps (S4, sign-off) | +8.1 ps (B21, sign-off) | +9.0 ps (B0-S4, sign-off) | +8.8 ps (B0-B21, sign-off's slack check run alone) |
+| hold at FF | 5 ps uncertainty (A0), 10 ps (B0) | +12.2 ps (S4, sign-off) | +10.4 ps (B21, sign-off) | +7.2 ps with 10 ps (B0-S4, sign-off) | +6.5 ps with 10 ps (B0-B21, sign-off's slack check run alone) |
+| data transition | 100 ps (A0), 75 ps (B0) | sign-off's electrical check passed (S4) | sign-off's electrical check passed (B21) | 0 pins over 75 ps (B0-S4, sign-off) | sign-off's electrical check passed (B0-B21, run alone) |
+| clock net transition, every pin at SS | 50 ps | 0 of 7,307 pins over, worst 45.0 ps (S4, `make clock-nets-agg_slice` on sign-off's extraction) | 0 of 59,681 pins over, worst 48.3 ps (B21, `make clock-nets-kanawha_agg` on sign-off's extraction) | 0 of 7,307 pins over, worst 45.0 ps (B0-S4, sign-off's extraction) | 0 of 59,681 pins over, worst 48.3 ps (B0-B21, sign-off's extraction) |
+| slice budget, budget less worst top part | at least 0 in every group | | at least 106.4 ps (B21, `make slice-budget`) | | at least 106.3 ps (B0-B21) |
+| core-domain skew | 120 ps across the hierarchy | | 84.1 ps at SS, 57.1 ps at FF (B21, flat timing) | | 84.0 ps at SS, 57.1 ps at FF (B0-B21, flat timing) |
+| hold buffers | under 7% of cell area | 2.81% (S4) | 3.61% (B21) | 2.81% (B0-S4) | 3.61% (B0-B21) |
 | SLVT share | at most 25% | 0% | 0% | 0% | 0% |
 | slice utilization | 62% | 62.32% of a 28,535 um2 die (S4, floorplan check) | | 62.33% (B0-S4) | |
 | channels | at most 12 um, plain | | 11.52 um, blocked to cells and signals | | |
 | top aspect ratio | about 1.2:1 | | 524.088 x 442.16 um, 1.185:1 | | |
-| static IR drop | 0.6% slice, 2.4% top | 0.329% worst rail (S4, sign-off) | not run | 0.329% worst rail (B0-S4, sign-off) | not run |
-| ECO cells added / moved | at most 3% / 2% of the routed A0 cells | | | 29 / 0 of 48,537 (B0-S4) | 2,435 / 783 of 201,744, route not closed (B0-B18) |
+| static IR drop | 0.6% slice, 2.4% top | 0.329% worst rail (S4, sign-off) | 1.70% worst rail (B21, sign-off) | 0.329% worst rail (B0-S4, sign-off) | not run on B0-B21 |
+| ECO cells added / moved | at most 3% / 2% of the routed A0 cells | | | 29 / 0 of 48,537 (B0-S4) | 442 / 4 of 197,380 (B0-B21) |
 | throughput | 75 G elements/s | 75.206 (bench, `FIGURE peak_gelem_per_s`, commit 07ea622's RTL) | | | |
 | pull latency and rate | 16 cycles; the rate as the specification states it | 15 cycles, 0.9375 a cycle (bench, 15 pulls in 16 cycles) | | | |
-| cells at synthesis | about 30,000 a slice, top under 105,000 | 29,377 (S4) | 101,128 (B18) | | |
+| cells at synthesis | about 30,000 a slice, top under 105,000 | 29,377 (S4) | 101,128 (B21) | | |
 
 Figures that rest on the SRAMs' typical-only views are estimates.
 
