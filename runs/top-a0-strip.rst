@@ -167,8 +167,9 @@ Sign-off's checks were run alone on it (``signoff run signoff/kanawha_agg_b0.tom
 frozen,placement,corners,parasitics,slack,electrical,clocks,goals``): frozen, placement,
 parasitics, slack, corners and electrical passed, with setup +8.8 ps at SS and hold
 +6.5 ps at FF with 10 ps of uncertainty in its timer's figures, and no data pin over 75
-ps. ``make clock-nets-kanawha_agg_b0`` on that extraction reads 0 of 59,681 clock net pins
-over 50 ps. The full sign-off run of the B0 top was not made.
+ps. Its clocks check had not ended after 70 minutes, and the run was stopped before it and
+goals gave a verdict. ``make clock-nets-kanawha_agg_b0`` on that extraction reads 0 of
+59,681 clock net pins over 50 ps. The full sign-off run of the B0 top was not made.
 
 .. image:: images/top-a0-strip.png
 

@@ -59,7 +59,7 @@ they build, named by run:
   pins over 75 ps on OpenROAD's extraction. Not signed off: its full sign-off run was
   not made. Sign-off run with `--only` on it passed the frozen, placement, parasitics,
   slack, corners and electrical checks (setup +8.8 ps, hold +6.5 ps with 10 ps, no data
-  pin over 75 ps), and `make clock-nets-kanawha_agg_b0` on that extraction reads 0 of
+  pin over 75 ps); its clocks and goals checks were stopped before a verdict; and `make clock-nets-kanawha_agg_b0` on that extraction reads 0 of
   59,681 pins over 50 ps.
 - `signoff/pending` holds the tool row of release 1.0 (sign-off's B0 configurations
   cannot hold the SDC to B0's margins), tried again with this sign-off version.
