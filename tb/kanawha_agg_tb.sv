@@ -9,6 +9,9 @@ module kanawha_agg_tb;
   localparam int MAX_CANDIDATES = 8;
   localparam int CLEAR_CYCLES = 128;
 
+  // Collision-round updates of test=collide that must move a sum (47 of 72 do in sign-off's run)
+  localparam int COLLISION_MOVED_FLOOR = 40;
+
   // Design ports
   logic core_clk;
   logic ring_clk;
@@ -139,6 +142,12 @@ module kanawha_agg_tb;
   longint pulls_checked;
   longint exact_pulls_checked;
   longint pull_latency_longest;
+
+  // Updates of the random collision rounds, as the reference model applies them
+  bit count_collisions;
+  longint collision_updates;
+  longint collision_accepted;
+  longint collision_moved;
 
   // Earliest dispatch of each port, for telling which pulls meet no contention
   longint dispatch_free [PORTS];
@@ -335,6 +344,8 @@ module kanawha_agg_tb;
     int nan_min;
     int nan_max;
     bit duplicate;
+    bit moved;
+    bit moved_always;
 
     opcode = word[319:312];
     address = word[311:280];
@@ -369,6 +380,7 @@ module kanawha_agg_tb;
         response.candidate.push_back(slots[chunk].candidate[i].response(response.tag));
       end
     end else if (opcode == OP_UPDATE) begin
+      if (count_collisions) collision_updates++;
       if (slots[chunk].unknown) begin
         stale_high[s] += LANES;
         nan_high[s] += LANES;
@@ -378,10 +390,16 @@ module kanawha_agg_tb;
       stale_max = -1;
       nan_min = LANES + 1;
       nan_max = -1;
+      moved_always = 1;
       for (int i = 0; i < slots[chunk].candidate.size(); i++) begin
         for (int j = 0; j < config_candidates[s].size(); j++) begin
           result = apply_update(slots[chunk].candidate[i], config_candidates[s][j], address,
                                 iteration, word[255:0], stale, nans);
+          moved = 0;
+          for (int lane = 0; lane < LANES; lane++) begin
+            if (result.sum[lane] !== slots[chunk].candidate[i].sum[lane]) moved = 1;
+          end
+          if (!moved) moved_always = 0;
           if (stale < stale_min) stale_min = stale;
           if (stale > stale_max) stale_max = stale;
           if (nans < nan_min) nan_min = nans;
@@ -397,6 +415,10 @@ module kanawha_agg_tb;
       stale_high[s] += stale_max;
       nan_low[s] += nan_min;
       nan_high[s] += nan_max;
+
+      // Count an update as moving a sum only where it does so in every possible state
+      if (count_collisions && stale_min < LANES) collision_accepted++;
+      if (count_collisions && moved_always) collision_moved++;
       if (next_states.size() > MAX_CANDIDATES) begin
         slots[chunk].unknown = 1;
         slots[chunk].candidate.delete();
@@ -1318,6 +1340,10 @@ module kanawha_agg_tb;
       push(int'(random_below(PORTS)), make_request(OP_PULL, chunk_address(chunk), 16'h0, 8'h0, '0), 3);
     end
     drain();
+    collision_updates = 0;
+    collision_accepted = 0;
+    collision_moved = 0;
+    count_collisions = 1;
     for (int r = 0; r < rounds; r++) begin
       chunk = int'(random32() & 11'h7FF);
       members = 0;
@@ -1356,7 +1382,10 @@ module kanawha_agg_tb;
       wait_cycles(8);
     end
     drain();
+    count_collisions = 0;
     collision_mode = 0;
+    $display("[%0.1f ns] collision rounds: %0d updates, %0d with an element in the window, %0d moving a sum",
+             $realtime, collision_updates, collision_accepted, collision_moved);
   endtask
 
   // Watchdog
@@ -2501,6 +2530,24 @@ module kanawha_agg_tb;
     collision_mode = 0;
   endtask
 
+  // Random set for the collision rounds
+  // A factor outside 0.25 to 8 (zero, subnormal, infinite, NaN or far from one) is replaced by
+  // one of the same sign between 0.5 and 1, so every accepted update of the rounds moves a sum.
+  // No draw is added, and the odd mantissa keeps the new factor apart from 1.0 and from the
+  // arithmetic set's factors. program_set() skips a write of the value that the ring holds, so
+  // a new factor equal to one of them would change the frame count and shift the random stream
+  // of the rest of the test.
+  function automatic config_set collision_set();
+    config_set settings;
+    settings = random_set();
+    for (int i = 0; i < LANES; i++) begin
+      if (!(settings.scale[i][14:7] inside {[8'd125 : 8'd129]})) begin
+        settings.scale[i] = {settings.scale[i][15], 8'd126, settings.scale[i][6:1], 1'b1};
+      end
+    end
+    return settings;
+  endfunction
+
   task automatic test_collide();
     int chunk;
     int lone_port;
@@ -2524,9 +2571,13 @@ module kanawha_agg_tb;
     collision_mode = 0;
     $display("[%0.1f ns] collide: first access after power-up ordered", $realtime);
 
-    program_all(random_set());
+    program_all(collision_set());
     wait_config_settled();
     collision_rounds(60);
+    if (collision_moved < COLLISION_MOVED_FLOOR) begin
+      fail($sformatf("bench: %0d collision-round updates moved a sum, fewer than %0d", collision_moved,
+                     COLLISION_MOVED_FLOOR));
+    end
     $display("[%0.1f ns] collide: random collision rounds done", $realtime);
     stalled_head_rounds();
     $display("[%0.1f ns] collide: stalled heads with requests behind them ordered", $realtime);
