@@ -312,6 +312,17 @@ slice abstract, are estimates too.
      - 0
      - not read
      - fcc9579
+   * - :doc:`release-1.1`
+     - both levels, A0 and B0
+     - clean checkout to GDS, sign-off of all four configurations (SIGNOFF PASS on each), one
+       run of ``make signoff``
+     - +8.5 / +9.0 (slices), +8.1 / +8.8 (tops)
+     - 0
+     - +12.2 / +7.2 (slices), +10.4 / +6.5 (tops); B0 at 10 ps uncertainty
+     - not applicable
+     - 0
+     - 6,394 / 6,395 (slices), 34,538 / 34,563 (tops)
+     - 47cfd58
    * - :doc:`b0-eco-on-boundary` (slice)
      - agg_slice, B0
      - ECO to GDS, sign-off (SIGNOFF PASS)
