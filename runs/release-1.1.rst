@@ -128,10 +128,11 @@ Sign-off checks of the two tops
 -------------------------------
 
 The A0 top's run, its checks in the order they ended
-(``build/release/signoff-kanawha_agg.log``)::
+(``build/release/signoff-kanawha_agg.log``; the lock line is shortened to its
+meaning)::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         [no copy of the locked limits beside the clone] nothing was compared
     N/A   frozen       the configuration freezes nothing
     PASS  size         2 of 2 items passed, 34 s
     PASS  design       14 of 14 items passed, 36 s
