@@ -8,9 +8,9 @@ module pull_credits (
   output logic credit_available
 );
 
-  // Fifteen credits for the sixteen-edge credit loop. The sixteenth would need a
-  // fifteenth buffer entry a port, which the east strip has no room to route.
-  localparam logic [4:0] CreditCount = 5'd15;
+  // One credit for each edge of the sixteen-edge credit loop, so a port that pulls every
+  // cycle never waits for one and leaves no standing backlog.
+  localparam logic [4:0] CreditCount = 5'd16;
 
   logic [4:0] credits;
   logic       credits_many;

@@ -13,8 +13,8 @@ module response_buffer (
   output logic         credit_return
 );
 
-  // Fourteen entries and the output register hold the fifteen pulls that the credits allow.
-  localparam int Entries = 14;
+  // Fifteen entries and the output register hold the sixteen pulls that the credits allow.
+  localparam int Entries = 15;
   localparam int WordWidth = 656;
 
   logic [WordWidth-1:0] entry_word [Entries];
