@@ -23,9 +23,9 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
 # Bound every crossing by the faster clock's period
 set crossing_bound [expr {min($core_clk_period, $ring_clk_period)}]
 
-# The core and ring clocks are asynchronous. The top node's request and the ring-in-reset
-# flag pass two-flop synchronizers, and the transfer data waits behind the request for at
-# least two core cycles, so only the wire delay is bounded.
+# The core and ring clocks are asynchronous. The top node's request passes a two-flop
+# synchronizer, and the transfer data waits behind the request for at least two core
+# cycles, so only the wire delay is bounded.
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
 # Skip hold on the same crossing, since no edge of one clock has a fixed place against the other

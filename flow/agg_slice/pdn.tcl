@@ -9,7 +9,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails on M1 with straps on M2 along them, and M5 and M6 straps over the whole core.
 # The M6 straps are the supply pins of the slice, which the top joins from M7.
 #
-# The slice's share of the static drop is 0.6%, 4.2 mV at the sign-off supply. M1 and M2
+# The slice's share of the static drop is 0.6%, 3.8 mV at the sign-off supply. M1 and M2
 # rails of 18 nm run at about 28 ohm/um together and each M2 to M5 stack of cuts at about
 # 20 ohm, so a clock buffer 5 um from its nearest stack read 12 mV with M5 straps 5.4 um
 # apart. Straps 2.16 um apart (45 M5 tracks) keep every cell within 1.1 um of a stack;
