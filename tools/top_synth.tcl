@@ -44,7 +44,7 @@ set_design_rules -same_polarity
 # Tie each constant pin on its own, since placement shares tie cells by place
 set_tie_cells -per_port -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
-# Build the response buffers (16 entries of 656 bits a port) from flops
+# Build the response buffers (15 entries of 656 bits a port) from flops
 set_memory_limit 16384
 
 # Read the design with the slice as a hardened block
