@@ -601,8 +601,8 @@ Where requests meet
        port then stops dispatching pulls, and it accepts requests until its
        queue is full.
    * - A port's queue fills.
-     - reqP_ready falls while fewer than two entries are free, and no
-       request is lost.
+     - reqP_ready falls while fewer than two of the port's 64 places are
+       free, and no request is lost.
    * - A request has a bad opcode, a bad address, or both.
      - It is accepted, dropped and counted once (see the Kanawha-AGG
        specification, section Errors). It takes no queue entry or credit,

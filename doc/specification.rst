@@ -483,8 +483,10 @@ Top level
    * - ingress queue (4)
      - 64 entries of 320 bits in five 64x64 SRAMs, a prefetch stage, and a
        bypass that sends a request straight to the head when the queue is
-       empty. reqP_ready is a register output and falls when fewer than two
-       entries are free, so the registered ready never overflows the queue.
+       empty. The port holds at most 64 requests, its input register,
+       prefetch stage and head included. reqP_ready is a register output
+       and falls when fewer than two of these 64 places are free, so the
+       registered ready never overflows the port.
    * - request crossbar
      - one round-robin arbiter and one 4:1 multiplexer for each slice,
        choosing among the queue heads by chunk address bits [1:0], and the
