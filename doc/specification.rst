@@ -503,6 +503,11 @@ Top level
    * - reset synchronizers
      - one for each domain, with the port-close and logic stages
 
+A head that is empty or granted takes the port's oldest waiting request on
+that edge, and a request waits from the edge after its transfer. The output
+register takes the oldest buffered response on every edge on which it is
+empty or its response transfers.
+
 The responses for one port never arrive in the same cycle, because each
 port dispatches at most one pull a cycle and every slice has the same fixed
 latency. The response crossbar therefore needs no arbiter.
