@@ -676,8 +676,9 @@ Where requests meet
        usual. Counter reads return the copies from before the reset until
        the first round after it, and count from 0 from then on.
    * - ring_rst_n falls during ring traffic.
-     - Frames in the ring and frames that arrive during the reset are
-       lost, and ring_out_valid stays low.
+     - Frames that leave before ring_out_valid falls are delivered, and
+       the rest are lost, as are frames that arrive during the reset.
+       ring_out_valid stays low for the rest of the reset.
    * - A frame is presented in the first cycles after ring_rst_n rises.
      - It may be lost until the fifth rising edge of ring_clk after the
        release, and it is handled from then on.

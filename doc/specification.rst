@@ -440,12 +440,13 @@ transfer. ring_out_valid behaves the same way after ring_rst_n falls.
    * - ring_rst_n
      - 8 ring_clk cycles, with ring_clk running
      - Returns the ring registers to their defaults and the handshake to
-       its idle state. Frames in the ring and frames that arrive during the
-       reset are lost, and ring_out_valid stays low. The core keeps its
-       active set during the reset and takes the defaults through the first
-       round after it, within the bound of a ring write (see Transfer),
-       counted from the rise of ring_rst_n. The core-domain counters are
-       not cleared.
+       its idle state. Frames that leave before ring_out_valid falls are
+       delivered, and the rest are lost, as are frames that arrive during
+       the reset. ring_out_valid stays low for the rest of the reset. The
+       core keeps its active set during the reset and takes the defaults
+       through the first round after it, within the bound of a ring write
+       (see Transfer), counted from the rise of ring_rst_n. The core-domain
+       counters are not cleared.
 
 Both resets together do what each does alone, and they may be released in
 either order at any distance. A slice whose clear ends while the ring is
