@@ -148,7 +148,7 @@ zero of its sign.
      - no addition, NaN drop counter + 1
    * - infinity and a nonzero finite value or infinity
      - infinity, sign by XOR
-     - adds 2^31 - 1 or -2^31, so the sum saturates
+     - adds 2^31 - 1 or -2^31 with saturation, as in step 6
    * - zero and a finite value
      - zero
      - adds 0
