@@ -350,13 +350,15 @@ levels, each crossing through a two-flop synchronizer.
    copies that the ring reads, and lowers req.
 4. On the synchronized req low, the core lowers ack.
 
-A round takes at most 8 ring_clk cycles. A ring write that a slice node has
-served therefore reaches the active set within two rounds (16 ring_clk
-cycles) and the wave's three core_clk cycles. The handshake relies on
-core_clk running 4 to 14 times as fast as ring_clk (see the supported
-range under Clocks and modes), and it runs 11.75 times as fast. The transfer register and the snapshots are held still by
-the handshake while the far side samples them, and their paths are bounded
-to one core_clk period.
+A round takes at most 8 ring_clk cycles, or 10 when its synchronizers
+resolve late. A ring write that a slice node has served therefore reaches
+the active set within two rounds (16 ring_clk cycles, or 20 when the
+synchronizers resolve late) and the wave's three core_clk cycles. The
+handshake relies on core_clk running 4 to 14 times as fast as ring_clk
+(see the supported range under Clocks and modes), and it runs 11.75 times
+as fast. The transfer register and the snapshots are held still by the
+handshake while the far side samples them, and their paths are bounded to
+one core_clk period.
 
 The guard covers a core reset in the middle of a round. The ring side may
 still copy the snapshots on an ack from before the reset, up to four
@@ -703,8 +705,9 @@ its minimum length at the new frequency.
        more when the synchronizer resolves late. The two core-side phases
        thus take at most eight core_clk cycles even when both synchronizers
        resolve late, which at four times ring_clk is two ring_clk cycles.
-       With the six ring_clk cycles of the two ring-side phases, a round
-       stays within the 8 ring_clk cycles that the transfer allows.
+       The two ring-side phases take six ring_clk cycles, or eight when
+       their synchronizers resolve late, so a round stays within the 8
+       ring_clk cycles, or 10, that the transfer allows.
    * - fastest
      - 1.4 GHz (0.714 ns)
      - The guard must outlast the ring's own reset of req when both resets
