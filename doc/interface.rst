@@ -549,7 +549,12 @@ four slices report slice_ready. The copies that the ring reads of the
 status and the counters have no reset. After power-up they are undefined
 until the first round, and after either reset they keep their old values
 until the first round that follows it. You therefore read status no sooner
-than 16 ring_clk cycles after a reset ends.
+than 16 ring_clk cycles after a reset ends. After a core reset the core
+side first captures the counters and status on the 67th core_clk edge after
+rst_n rises (the 68th when the reset synchronizer resolves late), and the
+ring copies them within four ring_clk cycles. After a core reset you
+therefore also wait at least 68 core_clk cycles and then four ring_clk
+cycles from the rise of rst_n.
 
 
 Where requests meet
