@@ -1020,8 +1020,8 @@ Margins for B0
 
 B0 is an ECO on the routed A0 databases, and it may add at most 3% of the
 instances and move at most 2% at each level, counted on the routed A0
-database as sign-off's placed cells (no fill, decap or tap cells): 1,469
-and 979 of a slice's 48,998 cells, and the top's figures in its B0
+database as sign-off's placed cells (no fill, decap or tap cells): 1,456
+and 970 of a slice's 48,537 cells, and the top's figures in its B0
 sign-off configuration. A0 is therefore built with B0's margins where they cost little.
 
 * Hold is repaired in A0 against 10 ps of uncertainty plus 6 ps, the amount
