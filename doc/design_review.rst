@@ -257,9 +257,13 @@ format and the port-close timing, and found no fault in them.
        status, counter snapshots and the landing after a core reset go
        on, and the set written under freeze lands in the first round after
        freeze returns to 0.
-     - not covered yet. The core reset under freeze in ``test=reset_config``, ``test=reset_edge`` and ``test=reset_traffic``
-       still expects the ports to stay closed, so that run fails against
-       the design as built.
+     - ``test=freeze`` (counter reads while a slice is frozen, a core
+       reset under freeze after which the ports must reopen and the slice
+       must use the set from before the freeze, and the set written under
+       freeze landing whole once freeze returns to 0). The status read
+       after that core reset falls inside the bench's settling time and is
+       not checked, so the status copy under freeze is checked only while
+       its value does not change.
    * - F5
      - A core reset in phase 2 of a round makes ack a short pulse. The
        core captures its snapshots again while the ring copies them, and a
