@@ -183,7 +183,7 @@ proc logic_cone {iterms direction} {
 # output register, their clock gates, the read multiplexer between them, the logic of
 # the counts and selects, and the output logic up to the pins. The port's output
 # register must sit within about 150 um of its pins, and the read multiplexer spans all
-# fourteen entries, so the whole buffer goes there. The regions only guide
+# fifteen entries, so the whole buffer goes there. The regions only guide
 # global placement; post_global_place.tcl removes them, so that the tree and repair can
 # put cells anywhere.
 set strip_x [expr {$east_x + $slice_width + 2.16}]
