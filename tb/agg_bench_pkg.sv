@@ -12,7 +12,7 @@ package agg_bench_pkg;
   localparam int PULL_LATENCY = 15;
 
   // Pull credits and ingress queue entries of one port
-  localparam int PULL_CREDITS = 15;
+  localparam int PULL_CREDITS = 16;
   localparam int QUEUE_ENTRIES = 64;
 
   // Edges from a credit's take at dispatch to its next take, with respP_ready high

@@ -1039,11 +1039,6 @@ module kanawha_agg_tb;
     issue_q[p].push_back(item);
   endtask
 
-  // Pace a pull-only stream at 15 pulls in 16 cycles, so that every pull finds a free credit
-  function automatic int pull_gap(int index);
-    return (index > 0 && index % PULL_CREDITS == 0) ? 1 : 0;
-  endfunction
-
   task automatic wait_all_ready();
     while (awaiting_ready[0] || awaiting_ready[1] || awaiting_ready[2] || awaiting_ready[3]
            || !core_judged) begin
@@ -1508,7 +1503,7 @@ module kanawha_agg_tb;
     for (int i = 0; i < SLOTS; i++) begin
       for (int p = 0; p < PORTS; p++) begin
         s = (p + i) % SLICES;
-        push(p, make_request(OP_PULL, chunk_address(int'({9'(i), 2'(s)})), 16'(i), 8'h0, '0), pull_gap(i));
+        push(p, make_request(OP_PULL, chunk_address(int'({9'(i), 2'(s)})), 16'(i), 8'h0, '0), 0);
       end
     end
     drain();
@@ -1609,6 +1604,7 @@ module kanawha_agg_tb;
     longint rate_start_cycle;
     longint rate_start_count;
     longint rate_count;
+    longint exact_before;
     real rate;
     int s;
     power_up(0);
@@ -1629,9 +1625,10 @@ module kanawha_agg_tb;
     pull_bursts(1);
 
     // Measure one port pulling every cycle
-    // Count responses, not acceptances, because the queue takes a pull every cycle while the
-    // credits let 15 of every 16 through. The window spans whole credit loops.
+    // Count responses over whole credit loops. Every pull finds a credit, so the credit model
+    // holds each of them to the exact latency.
     $display("[%0.1f ns] pulls: port 0 pulls every cycle", $realtime);
+    exact_before = exact_pulls_checked;
     @(negedge core_clk);
     for (int i = 0; i < 400; i++) begin
       push(0, make_request(OP_PULL, chunk_address(int'({9'(random32()), 2'(i % SLICES)})), 16'(i), 8'h0, '0), 0);
@@ -1645,11 +1642,15 @@ module kanawha_agg_tb;
     $display("[%0.1f ns] pulls: port 0 returned %0d pulls in %0d cycles", $realtime, rate_count,
              cycle - rate_start_cycle);
     $display("FIGURE pull_rate_per_cycle %0.4f", rate);
-    if (rate_count * CREDIT_LOOP < (cycle - rate_start_cycle) * PULL_CREDITS) begin
-      fail($sformatf("port 0 returned %0d pulls in %0d cycles, fewer than %0d in every %0d", rate_count,
-                     cycle - rate_start_cycle, PULL_CREDITS, CREDIT_LOOP));
+    if (rate_count != cycle - rate_start_cycle) begin
+      fail($sformatf("port 0 returned %0d pulls in %0d cycles, expected one a cycle", rate_count,
+                     cycle - rate_start_cycle));
     end
     drain();
+    if (exact_pulls_checked - exact_before != 400) begin
+      fail($sformatf("bench: %0d of port 0's 400 pulls were held to the exact latency",
+                     exact_pulls_checked - exact_before));
+    end
 
     // Dispatch exactly the credits behind a stalled response port
     $display("[%0.1f ns] pulls: port 0 stalled behind %0d and %0d pulls", $realtime, PULL_CREDITS, PULL_CREDITS + 1);
@@ -1672,7 +1673,7 @@ module kanawha_agg_tb;
     for (int k = 0; k < 60; k++) begin
       for (int p = 1; p < PORTS; p++) begin
         s = (p + k) % SLICES;
-        push(p, make_request(OP_PULL, chunk_address(int'({9'(random32()), 2'(s)})), 16'(k), 8'h0, '0), pull_gap(k));
+        push(p, make_request(OP_PULL, chunk_address(int'({9'(random32()), 2'(s)})), 16'(k), 8'h0, '0), 0);
       end
     end
     while (req_ready[0] !== 1'b0) @(negedge core_clk);
@@ -2289,7 +2290,7 @@ module kanawha_agg_tb;
     for (int i = 0; i < SLOTS; i++) begin
       for (int p = 0; p < PORTS; p++) begin
         s = (p + i) % SLICES;
-        push(p, make_request(OP_PULL, chunk_address(int'({9'(i), 2'(s)})), 16'(i), 8'h0, '0), pull_gap(i));
+        push(p, make_request(OP_PULL, chunk_address(int'({9'(i), 2'(s)})), 16'(i), 8'h0, '0), 0);
       end
     end
     drain();
