@@ -58,7 +58,7 @@ mutants:
 
 # Hold the bench's pull latency, pull rate and throughput to the specification
 bench-figures:
-	$(PYTHON) scripts/check_bench_figures.py 'build/signoff/kanawha_agg.function/bench/run.test=pulls.log' \
+	$(PYTHON) scripts/check_bench_figures.py 'build/signoff/kanawha_agg.function/bench/run.test=pulls,pull_stream.log' \
 	  'build/signoff/kanawha_agg.function/bench/run.test=workload.log'
 
 # Test the project's own scripts and model

@@ -149,6 +149,16 @@ module kanawha_agg_tb;
   longint collision_accepted;
   longint collision_moved;
 
+  // Pulls of the stream test, in the order they were accepted
+  bit stream_on;
+  int stream_length;
+  int stream_accepted;
+  int stream_answered;
+  longint stream_accept_cycle[$];
+  longint stream_first_accept;
+  longint stream_first_answer;
+  longint stream_last_answer;
+
   // Earliest dispatch of each port, for telling which pulls meet no contention
   longint dispatch_free [PORTS];
   longint credit_free [PORTS][$];
@@ -673,6 +683,52 @@ module kanawha_agg_tb;
     end
   endfunction
 
+  // Hold port 0 to one pull a cycle and every pull of the stream to the exact latency
+  // This runs ahead of the port checks, so that a miss is reported with the pull that made it.
+  function automatic void check_stream();
+    longint latency;
+    int index;
+    if (!stream_on || !core_judged || core_closed) return;
+
+    // Answer the oldest pull
+    if (stream_accept_cycle.size() > 0) begin
+      index = stream_answered;
+      latency = cycle - stream_accept_cycle[0] - 1;
+      if (resp_valid[0] === 1'b1) begin
+        if (latency != PULL_LATENCY) begin
+          fail($sformatf("pull_stream: pull %0d (chunk %03h) accepted on stream edge %0d (cycle %0d) shows resp0_valid %0d cycles after acceptance, expected %0d",
+                         index, index, stream_accept_cycle[0] - stream_first_accept, stream_accept_cycle[0],
+                         latency, PULL_LATENCY));
+        end
+        if (resp_ready[0] !== 1'b1) fail("bench: resp0_ready low during the stream");
+        if (stream_answered == 0) stream_first_answer = cycle;
+        stream_last_answer = cycle;
+        stream_answered++;
+        exact_pulls_checked++;
+        if (latency > pull_latency_longest) pull_latency_longest = latency;
+        void'(stream_accept_cycle.pop_front());
+        if (stream_answered % 300 == 0) begin
+          $display("[%0.1f ns] pull_stream: %0d pulls answered", $realtime, stream_answered);
+        end
+      end else if (latency > 8 * CREDIT_LOOP) begin
+        fail($sformatf("pull_stream: pull %0d (chunk %03h) accepted on stream edge %0d (cycle %0d) has no resp0_valid after %0d cycles",
+                       index, index, stream_accept_cycle[0] - stream_first_accept, stream_accept_cycle[0], latency));
+      end
+    end
+
+    // Take one pull on every edge from the first offer to the last
+    if (stream_accepted < stream_length && (stream_accepted > 0 || req_valid[0] === 1'b1)) begin
+      if (req_valid[0] !== 1'b1) fail($sformatf("bench: stream pull %0d not offered", stream_accepted));
+      if (req_ready[0] !== 1'b1) begin
+        fail($sformatf("pull_stream: req0_ready low on stream edge %0d (cycle %0d) with pull %0d offered",
+                       (stream_accepted > 0) ? cycle - stream_first_accept : 0, cycle, stream_accepted));
+      end
+      if (stream_accepted == 0) stream_first_accept = cycle;
+      stream_accept_cycle.push_back(cycle);
+      stream_accepted++;
+    end
+  endfunction
+
   // Check one request port's ready at a sampling edge
   function automatic void check_ready(int p);
     logic ready;
@@ -716,6 +772,7 @@ module kanawha_agg_tb;
     end
 
     // Check the outputs and take accepted requests
+    check_stream();
     for (int p = 0; p < PORTS; p++) begin
       check_ready(p);
       check_response(p);
@@ -1702,6 +1759,42 @@ module kanawha_agg_tb;
     drain();
     settle_counters();
     check_counters();
+  endtask
+
+  // Port 0 pulls chunks 0, 1, 2 and on, one on every edge, and nothing else is sent
+  task automatic test_pull_stream();
+    real rate;
+    power_up(0);
+    ready_strict = 1;
+    for (int p = 0; p < PORTS; p++) resp_ready_percent[p] = 100;
+
+    // Leave the latency to the stream check, which names the pull that misses
+    exact_mode[0] = 0;
+
+    // Queue the stream
+    @(negedge core_clk);
+    stream_length = 1200;
+    stream_accepted = 0;
+    stream_answered = 0;
+    stream_accept_cycle.delete();
+    stream_on = 1;
+    for (int i = 0; i < stream_length; i++) begin
+      push(0, make_request(OP_PULL, chunk_address(i), 16'(i), 8'h0, '0), 0);
+    end
+    $display("[%0.1f ns] pull_stream: %0d pulls queued on port 0", $realtime, stream_length);
+
+    // Wait for the last response
+    while (stream_answered < stream_length) @(negedge core_clk);
+    stream_on = 0;
+    rate = real'(stream_answered) / real'(stream_last_answer - stream_first_answer + 1);
+    $display("[%0.1f ns] pull_stream: %0d pulls accepted on consecutive edges and answered in %0d cycles, each %0d cycles after acceptance",
+             $realtime, stream_answered, stream_last_answer - stream_first_answer + 1, PULL_LATENCY);
+    $display("FIGURE pull_rate_per_cycle %0.4f", rate);
+    if (stream_last_answer - stream_first_answer + 1 != stream_answered) begin
+      fail($sformatf("pull_stream: %0d pulls answered in %0d cycles, expected one a cycle", stream_answered,
+                     stream_last_answer - stream_first_answer + 1));
+    end
+    drain();
   endtask
 
   // Read back the register map, then check that every operation sees one whole set
@@ -3144,40 +3237,94 @@ module kanawha_agg_tb;
     end
   endtask
 
+  // Time limit of one test
+  function automatic real test_limit_ns(string name);
+    case (name)
+      "workload": return 12000.0;
+      "pulls": return 12000.0;
+      "pull_stream": return 4000.0;
+      "config": return 20000.0;
+      "reset_config": return 40000.0;
+      "reset_edge": return 20000.0;
+      "reset_traffic": return 30000.0;
+      "collide": return 20000.0;
+      "random": return 40000.0;
+      "cases": return 200000.0;
+      "freeze": return 20000.0;
+      "clock_range": return 120000.0;
+      default: return 1000.0;
+    endcase
+  endfunction
+
+  // Fail on a response or ring frame still owed
+  function automatic void check_outstanding();
+    for (int p = 0; p < PORTS; p++) begin
+      if (expect_q[p].size() > 0) fail($sformatf("resp%0d still owes %0d responses", p, expect_q[p].size()));
+    end
+    if (ring_expect_q.size() > 0) fail("ring frames still outstanding");
+  endfunction
+
+  // Assert both resets and return the stimulus to its defaults, so that the next test's
+  // power-up releases them as it does at time zero
+  task automatic restart();
+    check_outstanding();
+    @(posedge core_clk);
+    #(0.1);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    ready_strict = 0;
+    collision_mode = 0;
+    stream_on = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      resp_ready_percent[p] = 100;
+      exact_mode[p] = 0;
+      log_accepts[p] = 0;
+      capture[p] = 0;
+    end
+  endtask
+
+  // Run the tests of a comma-separated list in order, each from both resets
+  // A list lets one bench run hold several tests, because sign-off allows twelve runs.
   task automatic run_test();
     real limit_ns;
-    case (test_name)
-      "workload": limit_ns = 12000.0;
-      "pulls": limit_ns = 12000.0;
-      "config": limit_ns = 20000.0;
-      "reset_config": limit_ns = 40000.0;
-      "reset_edge": limit_ns = 20000.0;
-      "reset_traffic": limit_ns = 30000.0;
-      "collide": limit_ns = 20000.0;
-      "random": limit_ns = 40000.0;
-      "cases": limit_ns = 200000.0;
-      "freeze": limit_ns = 20000.0;
-      "clock_range": limit_ns = 120000.0;
-      default: limit_ns = 1000.0;
-    endcase
+    string names[$];
+    int from;
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        names.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+
+    limit_ns = 0.0;
+    foreach (names[k]) limit_ns += test_limit_ns(names[k]);
     if (test_name != "clock_range") limit_ns = limit_ns * period_ns / 0.851;
     fork
       watchdog(limit_ns);
     join_none
-    case (test_name)
-      "workload": test_workload();
-      "pulls": test_pulls();
-      "config": test_config();
-      "reset_config": test_reset_config();
-      "reset_edge": test_reset_edge();
-      "reset_traffic": test_reset_traffic();
-      "collide": test_collide();
-      "random": test_random();
-      "cases": test_cases();
-      "freeze": test_freeze();
-      "clock_range": test_clock_range();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+
+    foreach (names[k]) begin
+      if (k > 0) begin
+        $display("[%0.1f ns] both resets for test %s", $realtime, names[k]);
+        restart();
+      end
+      case (names[k])
+        "workload": test_workload();
+        "pulls": test_pulls();
+        "pull_stream": test_pull_stream();
+        "config": test_config();
+        "reset_config": test_reset_config();
+        "reset_edge": test_reset_edge();
+        "reset_traffic": test_reset_traffic();
+        "collide": test_collide();
+        "random": test_random();
+        "cases": test_cases();
+        "freeze": test_freeze();
+        "clock_range": if (names.size() == 1) test_clock_range(); else fail("clock_range runs alone");
+        default: fail($sformatf("unknown test %s", names[k]));
+      endcase
+    end
   endtask
 
   // Main sequence
@@ -3235,6 +3382,10 @@ module kanawha_agg_tb;
     pulls_checked = 0;
     exact_pulls_checked = 0;
     pull_latency_longest = 0;
+    stream_on = 0;
+    stream_length = 0;
+    stream_accepted = 0;
+    stream_answered = 0;
     counters_exact = 0;
     status_exact = 1;
     status_stable_from = 0.0;
@@ -3288,10 +3439,7 @@ module kanawha_agg_tb;
     run_test();
 
     // Nothing may stay outstanding at the end
-    for (int p = 0; p < PORTS; p++) begin
-      if (expect_q[p].size() > 0) fail($sformatf("resp%0d still owes %0d responses", p, expect_q[p].size()));
-    end
-    if (ring_expect_q.size() > 0) fail("ring frames still outstanding at the end");
+    check_outstanding();
     if (exact_pulls_checked > 0) $display("FIGURE pull_latency_cycles %0d", pull_latency_longest);
     $display("BENCH checked %0d pulls and %0d ring frames in %0d core cycles",
              pulls_checked, frames_checked, cycle);
