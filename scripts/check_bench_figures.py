@@ -8,8 +8,8 @@ import sys
 
 FIGURE = re.compile(r'^FIGURE\s+(\w+)\s+(\S+)\s*$')
 
-# The specification's bounds: a pull without contention within 16 cycles, 15 pulls in
-# 16 cycles on a port whose response ready stays high, and at least 75.0 G elements/s
+# The specification's bounds: a pull without contention within 16 cycles, one pull a
+# cycle on a port whose response ready stays high, and at least 75.0 G elements/s
 LATENCY = 'pull_latency_cycles'
 RATE = 'pull_rate_per_cycle'
 THROUGHPUT = 'peak_gelem_per_s'
@@ -54,7 +54,7 @@ def main(arguments=None):
     parser = argparse.ArgumentParser(description='Hold the bench\'s pull latency, pull rate and throughput to the specification.')
     parser.add_argument('logs', nargs='+', metavar='LOG', help='bench logs, such as the pulls and workload runs')
     parser.add_argument('--latency-limit', type=float, default=16, help='most cycles from acceptance to respP_valid')
-    parser.add_argument('--rate-least', type=float, default=15 / 16, help='least pulls a cycle on one port')
+    parser.add_argument('--rate-least', type=float, default=1.0, help='least pulls a cycle on one port')
     parser.add_argument('--throughput-least', type=float, default=75.0, help='least G elements/s')
     options = parser.parse_args(arguments)
 

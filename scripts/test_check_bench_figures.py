@@ -17,7 +17,7 @@ def write_log(path, figures, verdict='BENCH PASS'):
     return str(path)
 
 
-def logs(tmp_path, latency='15', rate='0.9375', throughput='75.206', verdict='BENCH PASS'):
+def logs(tmp_path, latency='15', rate='1.0000', throughput='75.206', verdict='BENCH PASS'):
     pulls = [('pull_rate_per_cycle', rate), ('pull_latency_cycles', latency)]
     workload = [('peak_gelem_per_s', throughput), ('steady_start_ns', '462.9'), ('pull_latency_cycles', '15')]
     return [write_log(tmp_path / 'pulls.log', [item for item in pulls if item[1] is not None], verdict),
@@ -34,13 +34,15 @@ def test_late_pull_fails(tmp_path, capsys):
     assert 'FAIL pull_latency_cycles' in capsys.readouterr().out
 
 
-def test_full_pull_rate_passes(tmp_path):
-    assert check_bench_figures.main(logs(tmp_path, rate='1.0000')) == 0
+def test_fifteen_pulls_in_sixteen_cycles_fail(tmp_path, capsys):
+    assert check_bench_figures.main(logs(tmp_path, rate='0.9375')) == 1
+    assert 'FAIL pull_rate_per_cycle: pull rate 0.9375' in capsys.readouterr().out
 
 
-def test_slow_pull_rate_fails(tmp_path, capsys):
-    assert check_bench_figures.main(logs(tmp_path, rate='0.9323')) == 1
-    assert 'FAIL pull_rate_per_cycle: pull rate 0.9323' in capsys.readouterr().out
+def test_slowest_run_sets_the_pull_rate(tmp_path, capsys):
+    stream = write_log(tmp_path / 'stream.log', [('pull_rate_per_cycle', '0.9987'), ('pull_latency_cycles', '15')])
+    assert check_bench_figures.main(logs(tmp_path) + [stream]) == 1
+    assert 'FAIL pull_rate_per_cycle: pull rate 0.9987' in capsys.readouterr().out
 
 
 def test_low_throughput_fails(tmp_path):
