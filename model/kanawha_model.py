@@ -34,7 +34,7 @@ REG_SCRATCH = 0x20
 # Top timing, in core cycles after the accepting edge
 GRANT_DELAY = 2
 RESPONSE_DELAY = 14
-PULL_CREDITS = 15
+PULL_CREDITS = 16
 CREDIT_LOOP = 16
 QUEUE_LIMIT = 62
 

@@ -315,18 +315,23 @@ def test_conversion_matches_exact_fractions():
 
 
 def pull_stream(port, cycles):
-    return [(port, cycle, pull(cycle % 4 | (cycle << 2), worker=cycle)) for cycle in range(cycles)]
+    return [(port, cycle, pull(cycle % 2048, worker=cycle)) for cycle in range(cycles)]
 
 
-def test_one_port_pulls_fifteen_in_sixteen_cycles():
-    responses = km.Engine().run(pull_stream(1, 60))
-    latencies = [item[0] - item[2].tag for item in responses]
+def test_one_port_pulls_every_cycle():
+    responses = km.Engine().run(pull_stream(1, 1200))
 
-    # The first 15 pulls find a credit, then the port falls one cycle behind in every 16
-    assert latencies == [16 + tag // 15 for tag in range(60)]
+    # Every pull finds a credit and leaves 16 cycles after it was accepted
+    assert [item[0] - item[2].tag for item in responses] == [16] * 1200
+    assert [item[2].tag for item in responses] == list(range(1200))
     leaving = [item[0] for item in responses]
-    for start in range(leaving[15], leaving[-1] - 15):
-        assert sum(start <= cycle < start + 16 for cycle in leaving) == 15
+    assert leaving == list(range(leaving[0], leaving[0] + 1200))
+
+
+def test_fewer_credits_than_the_loop_fill_the_queue(monkeypatch):
+    monkeypatch.setattr(km, "PULL_CREDITS", 15)
+    with pytest.raises(km.RequestError, match="queue would close"):
+        km.Engine().run(pull_stream(1, 1200))
 
 
 @pytest.mark.parametrize("credits, pulls_in_sixteen", [(14, 14), (15, 15), (16, 16), (17, 16)])
