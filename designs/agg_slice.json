@@ -69,7 +69,7 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=pulls",
+      "+test=pulls,pull_stream",
       "+test=config",
       "+test=reset_config",
       "+test=reset_edge",
