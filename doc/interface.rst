@@ -597,11 +597,10 @@ Where requests meet
      - It waits at the head, with the port's later requests behind it,
        and is dispatched two edges after a response leaves the port. Its
        latency grows by the wait. While respP_ready has stayed high, this
-       happens only to a port that offers more than 15 pulls in 16
-       cycles. Its queue then grows by one request every 16 cycles, and
-       each later pull waits longer.
+       does not happen, since the 16 credits cover the credit loop and a
+       port that pulls every cycle is served one pull a cycle.
    * - respP_ready stays low.
-     - Up to 15 responses wait in the port's buffer and output register,
+     - Up to 16 responses wait in the port's buffer and output register,
        and none is lost. The
        port then stops dispatching pulls, and it accepts requests until its
        queue is full.

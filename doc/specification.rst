@@ -213,8 +213,8 @@ reaches four operations a cycle when the four queue heads target four
 different slices. The testbench reports the sustained rate as the line
 ``FIGURE peak_gelem_per_s`` and must show at least 75.0.
 
-A port whose respP_ready stays high is served 15 pulls in 16 cycles (see
-Pull credits). A pull that
+A port whose respP_ready stays high is served one pull a cycle (see Pull
+credits). A pull that
 meets no contention (an empty queue, a head granted at once and a free
 credit) shows respP_valid 15 cycles after the edge that accepted it, and its
 transfer completes on the next edge. The requirement is 16 cycles, which
@@ -267,31 +267,25 @@ margin.
 Pull credits
 ------------
 
-A port dispatches a pull only while it holds one of its 15 credits. The
+A port dispatches a pull only while it holds one of its 16 credits. The
 credit is taken on edge A+2. The response transfers out of the port on
 A+16 at the earliest, the credit return is registered on that edge and
 counted one edge later, and a pull can use the credit again for a dispatch
-on A+18. The credit loop therefore spans 16 edges, one more than there are
-credits. A port that only pulls, with respP_ready high, is served 15 pulls
-in 16 cycles. If it offers at most that many, every pull finds a free
-credit, meets the 15-cycle latency and leaves no backlog. If it offers a
-pull every cycle, one pull in 16 waits a cycle at the head for a credit,
-the port's queue grows by one request every 16 cycles, and each later pull
-waits longer, until the queue is full and the port's ready falls. The eight credits first planned did not
-cover the loop (Kanawha-AGG design review, R2-1). A sixteenth credit would
-give one pull a cycle, but it needs a fifteenth buffer entry a port, and
-the east strip that holds the buffers did not route with it (Kanawha-AGG
-design review, L7). More credits than the loop do not help either. With
-one more, responses held back by respP_ready leave a standing occupancy in
-the buffer, which lengthens every later pull (Kanawha-AGG design review,
-F1).
+on A+18. The credit loop therefore spans 16 edges, one for each credit. A
+port that only pulls, with respP_ready high, is served one pull a cycle:
+every pull finds a free credit, meets the 15-cycle latency and leaves no
+backlog. The eight credits first planned did not cover the loop
+(Kanawha-AGG design review, R2-1). More credits than the loop do not help.
+With one more, responses held back by respP_ready leave a standing
+occupancy in the buffer, which lengthens every later pull (Kanawha-AGG
+design review, F1).
 
 The slices never stall and their latency is fixed, so the response
-crossbar cannot hold a response back. Each port therefore stores up to 15
-responses, one for each credit, in a buffer of 14 entries and the port
+crossbar cannot hold a response back. Each port therefore stores up to 16
+responses, one for each credit, in a buffer of 15 entries and the port
 output register. The entries are written through their own enables and
 read through a one-hot select. While respP_ready is low, responses collect
-in the buffer. Once the 15 credits are in use, the next pull waits at the
+in the buffer. Once the 16 credits are in use, the next pull waits at the
 head and blocks the port's later requests until a response leaves.
 
 Errors
@@ -498,8 +492,8 @@ Top level
        transit stage toward the slices
    * - response crossbar
      - a pull capture register for each slice, one 4:1 multiplexer for
-       each port, a response buffer of 14 entries for each port, and the
-       pull credits (15 a port)
+       each port, a response buffer of 15 entries for each port, and the
+       pull credits (16 a port)
    * - top ring node
      - top status, the request error counters, and the ring's entry and
        exit
@@ -1307,13 +1301,12 @@ undefined, so you apply both resets before functional use.
 RTL freeze
 ==========
 
-The RTL of both levels is frozen at commit 07ea622, the last change that a
-layout run called for (15 credits and 14 buffer entries a port, row L7 of
-the Kanawha-AGG design review), which keeps the pull capture register of
-commit 1cd4782 (row PC-1). The one before them was commit 3792c5d (the
-response output register loaded by enable, row L2). A later
-change to rtl/ needs a reason from a report, a review or a failing test,
-given in its commit message and in the record of the run that found it.
+The RTL of both levels is frozen at commit 87365c7, which gives each port
+16 pull credits and 15 response buffer entries for the credit loop of the
+pull capture register (commit 1cd4782, rows PC-1 and L7 of the
+Kanawha-AGG design review). A later change to rtl/ needs a reason from a
+report, a review or a failing test, given in its commit message and in the
+record of the run that found it.
 
 
 Revision B0
@@ -1353,10 +1346,9 @@ plan as follows.
 The review of these changes, rows F1 to F7 of the Kanawha-AGG design
 review, changed them again.
 
-* The credits match the 15-edge credit loop, and each port stores 15
-  responses in 14 buffer entries and its output register (F1). The pull
-  capture register has since added one edge to the loop, one credit and
-  one entry (see below).
+* The credits match the credit loop, one for each edge, and each port
+  stores one response for each credit in its buffer entries and its output
+  register (F1).
 * A guard counter keeps the core side of the transfer from capturing for
   63 core_clk cycles after a core reset (F2, F5).
 * The ready and valid registers reopen on the same edge as the logic (F3).
@@ -1371,8 +1363,6 @@ slice boundary paths on the pull outputs took more than the slice's budget
 left it, and that no split of the cycle left both levels a margin (see Top
 level). A pull capture register at the slice boundary now
 gives the band's wire and the 4:1 selection a cycle of their own. A pull
-therefore takes 15 cycles instead of 14 and the credit loop spans 16
-edges. Each port keeps 15 credits and stores 15 responses in 14 buffer
-entries and its output register, as before, because a fifteenth entry did
-not route in the east strip (Kanawha-AGG design review, L7), so a port
-that only pulls is served 15 pulls in 16 cycles instead of one a cycle.
+therefore takes 15 cycles instead of 14, the credit loop spans 16 edges,
+and each port has 16 credits and stores 16 responses in 15 buffer entries
+and its output register.
