@@ -220,13 +220,16 @@ format and the port-close timing, and found no fault in them.
        pull on that port returns a cycle late. The 16-entry buffers also
        take the top's own cells near or over its limit.
      - serious
-     - 15 credits a port, one for each edge of the 15-edge loop, and 15
-       places of storage (14 entries and the output register) written
-       through their own enables. The top still synthesizes to 96,291
-       cells (run B14), above its planned 70,000 and under sign-off's
+     - One credit a port for each edge of the credit loop, and one place
+       of storage for each credit (the buffer entries and the output
+       register) written through their own enables. Since the pull capture
+       register (PC-1) the loop spans 16 edges, so each port has 16 credits
+       and 15 entries. The top synthesizes to 103,251 cells at commit
+       87365c7, above its planned 70,000 and under sign-off's
        105,000-cell ceiling.
-     - ``test=pulls`` (one port pulling every cycle at latency 14, and
-       bursts after a stall), ``test=workload``
+     - ``test=pull_stream`` (one port pulling every cycle for 1,200
+       cycles, each pull at latency 15), ``test=pulls`` (one port pulling
+       every cycle, and bursts after a stall), ``test=workload``
    * - F2
      - Both resets assert together from a random power-up state. The core
        leaves reset before the ring's req is reset, captures the transfer
@@ -339,7 +342,7 @@ records describe.
        path missed setup by 108 ps.
      - serious
      - Each credit return runs on a chain of strong relays kept from repair,
-       with no RTL change (the credit loop stays at fifteen edges).
+       with no RTL change and no edge added to the credit loop.
      - the route judge and flat timing of the routed top (``make
        top-route-check``, ``make own-checks``)
    * - L5
@@ -366,22 +369,22 @@ records describe.
        hold-buffer share on the same run is 2.39%.
 
    * - L7
-     - With the pull capture stage of commit 1cd4782, a fifteenth response
-       buffer entry a port (16 credits over the 16-edge loop) put 2,624
-       more flops and a 15:1 read multiplexer into the east strip. Its
-       global-route overflow doubled against run B14 (5,068 congested
-       gcells against 2,583), the routed read path missed setup by 100 ps
-       (g_response[2].u_buffer.response_data[188]), and the post-route ECO
-       ended with 3,962 router markers, all in the strip's middle. With the
-       strip 20 track steps wider the base route stopped at 891 markers in
-       the same place.
+     - With the pull capture stage of commit 1cd4782 the credit loop spans
+       16 edges. A fifteenth response buffer entry a port, for a sixteenth
+       credit, put 2,624 more flops and a 15:1 read multiplexer into the
+       east strip, whose middle then did not route: the post-route ECO of
+       run B16 ended with 3,962 router markers, and with the strip 20
+       track steps wider the base route of run B17 stopped at 891. With 15
+       credits and 14 entries, a port that only pulls was served 15 pulls
+       in 16 cycles and its queue grew without bound.
      - serious
-     - 14 entries and 15 credits a port, as before the capture stage
-       (commit 07ea622). A port that only pulls is then served 15 pulls in
-       16 cycles, and the pull latency stays 15 cycles.
+     - The response tiles spread over the east strip's whole width (run
+       B19), and with them the fifteenth entry and the sixteenth credit
+       (commit 87365c7) route: run B22 ends with 0 router markers. A port
+       that only pulls is served one pull a cycle at the 15-cycle latency.
      - the route judge of the top (``make top-route-check``), the bench's
-       pull rate (``make bench-figures``, at least 15/16 a cycle) and the
-       stalled-port test of ``test=pulls``
+       pull rate (``make bench-figures``, at least 1 a cycle),
+       ``test=pull_stream`` and the stalled-port test of ``test=pulls``
 
 Review of the corrections after the first full pass
 ===================================================

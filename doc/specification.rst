@@ -1129,26 +1129,26 @@ Top outline
        and 25.8 um west of the die's centre
    * - top cells of its own
      - about 71,000, of which 42,000 are response buffer flops
-     - 101,128 at synthesis of commit 07ea622, built for area, or 101,104
+     - 103,251 at synthesis of commit 87365c7, built for area, or 103,227
        without the 24 macros as sign-off's size check counts them, under
-       its ceiling of 105,000; of them 39,360 are response buffer flops and
+       its ceiling of 105,000; of them 41,984 are response buffer flops and
        2,640 pull capture flops (96,291 for run B14, without the pull
-       capture stage, 104,837 with a fifteenth buffer entry a port, and
-       92,495 at the first synthesis, on an earlier slice view)
+       capture stage, and 92,495 at the first synthesis, on an earlier
+       slice view)
 
 Requests enter along the whole west edge into the west strip, which holds
 the port registers and the 20 ingress SRAMs in two columns of ten
 (10 x 28.0 = 280 um tall). The queue heads feed the request crossbar at the
 west end of the band. The response crossbar sits in the east half of the
 band, and the response buffers and port registers in the east strip, with
-the response pins spread along the whole east edge. The 4 x 15 x 656 =
-39,360 buffer flops (14 entries and the output register a port) take about
-4,700 um2 a port with their read multiplexers. A port's output register must sit near its pins, since its output leaves only 486 ps for the wire,
-and the read multiplexer spans all fourteen entries, so each port's whole
+the response pins spread along the whole east edge. The 4 x 16 x 656 =
+41,984 buffer flops (15 entries and the output register a port) take about
+5,000 um2 a port with their read multiplexers. A port's output register must sit near its pins, since its output leaves only 486 ps for the wire,
+and the read multiplexer spans all fifteen entries, so each port's whole
 buffer is kept in the quarter of the east strip beside its pins. Each bit
 of a port's buffer serves one pin, so it is placed by bit: the output
 register and its last read gates stand at the pin, and the bit's other read
-gates and fourteen entries in a block of eight rows just west of them, the
+gates and fifteen entries in a block of eight rows just west of them, the
 blocks in pin order (``port_placement.tcl``). Only the incoming word, the
 write enables and the read selects then cross the port's quarter. At
 60 um the strip would hold that only at 75% density, so the east strip was
@@ -1160,7 +1160,7 @@ the strip now has 20 more track steps, 87.48 um (9,560 um2 a port). With
 the narrowed slices the die is 1.185:1. The west strip still holds the two SRAM columns with 16 um of
 rows between them for the ingress queues, whose cells take 1,450 um2. The top's cells at synthesis exceed the planned 70,000 cells
 for the top's own cells and stay under sign-off's size ceiling of 1.5 times that,
-105,000 cells, by only 459 cells. The count moves by a few hundred cells
+105,000 cells, by 1,773 cells. The count moves by a few hundred cells
 with the slice's timing view, so a change that adds cells to the top
 needs cells taken out elsewhere. The
 clock, reset, ring and scan pins lie on the south edge under the west
