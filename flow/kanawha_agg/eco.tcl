@@ -83,6 +83,33 @@ global_route -start_incremental
 # leaves setup alone.
 set slew_margin [expr {[env_var_exists_and_non_empty ECO_SLEW_MARGIN] ? $::env(ECO_SLEW_MARGIN) : 0}]
 repair_design -slew_margin $slew_margin
+
+# Size up the buffers on the raw core reset's way to the slices' reset pins. The top times
+# that path against the slice's timing view, whose setup at the reset pin holds the
+# slice's clock insertion, and read +210 ps there on run B22, while flat timing, which
+# adds the slice's input buffer and its synchronizer's setup under the one-period bound,
+# read -45.2 ps at u_slice1 behind 827 ps of small buffers from the pin.
+set reset_buffers {}
+set pending [list [[$block findBTerm rst_n] getNet]]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master]} continue
+    lappend reset_buffers $inst
+    lappend pending [[$inst findITerm Y] getNet]
+  }
+}
+set reset_sized 0
+foreach inst $reset_buffers {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^BUFx(2|3|4|5|6f)_ASAP7_75t_(\w)$} $master -> drive flavour]} continue
+  replace_cell [$inst getName] BUFx12f_ASAP7_75t_$flavour
+  incr reset_sized
+}
+puts "eco: $reset_sized of [llength $reset_buffers] buffers on the raw core reset sized up"
 #
 # Setup repair keeps a margin over zero (ECO_SETUP_MARGIN, in ps): this stage times on
 # OpenROAD's extraction, but the final report that the route judge reads extracts with
