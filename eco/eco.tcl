@@ -100,6 +100,61 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::
   -verbose {*}$::env(ECO_HOLD_OPTIONS)
 eco_report "after hold repair"
 
+# Pad the ends that hold repair left short (ECO_HOLD_PAD_ROUNDS, none unless set), one
+# buffer a round on each of their short paths, in front of a pin where setup has 40 ps
+# to give (ECO_PAD_SETUP): the end itself, or else the latest cell input on the path
+# that has. On run
+# B22 the port input register g_ingress[2].u_queue.input_valid kept -5.0 ps at the fast
+# corner through hold repair (RSZ-0064), with 22 ps of setup at its own input, and its
+# short paths come from 20 or more port bits through an OR tree, so a pad on only the
+# shortest path of each round took six rounds to gain 3.7 ps.
+proc eco_pad_pin {path} {
+  set points [get_property $path points]
+  for {set index [expr {[llength $points] - 1}]} {$index >= 0} {incr index -1} {
+    set pin [get_property [lindex $points $index] pin]
+    if {[get_property $pin is_port]} break
+    if {[get_property $pin direction] ne "input"} continue
+    set setup [get_property $pin slack_max]
+    if {[string is double -strict $setup] && $setup >= $::eco_pad_setup} {
+      return $pin
+    }
+  }
+  return ""
+}
+set ::eco_pad_setup [expr {[env_var_exists_and_non_empty ECO_PAD_SETUP] ? $::env(ECO_PAD_SETUP) : 40.0}]
+proc eco_hold_pads {label} {
+  set rounds [expr {[env_var_exists_and_non_empty ECO_HOLD_PAD_ROUNDS] ? $::env(ECO_HOLD_PAD_ROUNDS) : 0}]
+  set goal [expr {[env_var_exists_and_non_empty ECO_PAD_GOAL] ? $::env(ECO_PAD_GOAL) : 5}]
+  set pads 0
+  set setup_short {}
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set short {}
+    set setup_short {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 50 \
+        -slack_max $goal] {
+      set end [get_property $path endpoint]
+      if {[get_property $end is_port]} continue
+      set pin [eco_pad_pin $path]
+      if {$pin eq ""} {
+        dict set setup_short [get_full_name $end] 1
+        continue
+      }
+      lappend short $pin
+    }
+    if {![llength $short]} break
+    foreach pin [lsort -unique $short] {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name hold_pad -net_name hold_pad
+      incr pads
+    }
+  }
+  puts "eco: $label $pads pad buffers on ends short of hold, [dict size $setup_short] left for want of setup slack"
+  if {$pads} {
+    eco_report "after hold pads"
+  }
+  return $pads
+}
+eco_hold_pads "after hold repair"
+
 # Place the new and resized cells only, with every cell unchanged since the snapshot
 # locked in place
 proc eco_place {snapshot} {
@@ -185,6 +240,26 @@ proc eco_route {} {
     detailed_route {*}$route_args
     set markers [eco_markers $drc_report]
   }
+
+  # Where markers remain, take up every net's wires and route the whole level afresh on
+  # its guides (ECO_FULL_ROUTE, off unless set). On run B22 the routing calls from the
+  # wires as they stood left 215 to 383 markers in the east strip's middle, and taking
+  # up only the nets at the markers left more (790), while the base route, from no
+  # wires, had closed there.
+  if {$markers > 0 && [env_var_exists_and_non_empty ECO_FULL_ROUTE] && $::env(ECO_FULL_ROUTE)} {
+    set taken 0
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr taken
+      }
+    }
+    puts "eco: $markers router markers; the wires of all $taken nets taken up and routed again"
+    detailed_route {*}$route_args
+    set markers [eco_markers $drc_report]
+  }
   return $markers
 }
 
@@ -194,7 +269,8 @@ set markers [eco_route]
 puts "eco: $markers router markers after the route"
 
 # Extract the routed result with OpenROAD's extractor, which sign-off runs, and mend the
-# data pins that it reads over 75 ps in further rounds (ECO_SLEW_ROUNDS, none unless set):
+# data pins that it reads over 75 ps, and pad the ends that it reads short of hold where
+# pads are set, in further rounds (ECO_SLEW_ROUNDS, none unless set):
 # wires of new and resized cells are estimated above, and on the top of run B21 sign-off
 # read 23 such pins over the limit (up to 141 ps) where the ECO had estimated none
 proc eco_extract {round} {
@@ -210,11 +286,14 @@ proc eco_extract {round} {
   }
 }
 set slew_rounds [expr {[env_var_exists_and_non_empty ECO_SLEW_ROUNDS] ? $::env(ECO_SLEW_ROUNDS) : 0}]
+set pad_rounds [expr {[env_var_exists_and_non_empty ECO_HOLD_PAD_ROUNDS] ? $::env(ECO_HOLD_PAD_ROUNDS) : 0}]
 for {set round 1} {$round <= $slew_rounds && $markers == 0} {incr round} {
   eco_extract $round
   eco_report "extracted, round $round"
   with_output_to_variable text {report_check_types -max_slew -violators -digits 2}
-  if {![regexp -all -line {^\S+\s+75\.00\s} $text]} break
+  set slew_over [regexp -all -line {^\S+\s+75\.00\s} $text]
+  set hold_short [llength [find_timing_paths -path_delay min -group_path_count 1 -slack_max 0]]
+  if {!$slew_over && !($hold_short && $pad_rounds)} break
   set cells_round {}
   foreach inst [$block getInsts] {
     if {[is_counted $inst]} {
@@ -228,8 +307,18 @@ for {set round 1} {$round <= $slew_rounds && $markers == 0} {incr round} {
     }
   }
   global_route -start_incremental
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
-  eco_report "after transition repair, round $round"
+  if {$slew_over} {
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+    eco_report "after transition repair, round $round"
+  }
+
+  # Repair setup again where the level asks for it: on run B22 the first round's
+  # transition repair took setup from +12.2 to -6.0 ps at a response buffer entry
+  if {$::env(ECO_REPAIR_SETUP)} {
+    repair_timing -setup -setup_margin 0 -verbose {*}$::env(ECO_SETUP_OPTIONS)
+    eco_report "after setup repair, round $round"
+  }
+  eco_hold_pads "round $round"
   eco_place $cells_round
   incr touched [eco_unwire $nets_round [eco_changed $cells_round]]
   set markers [eco_route]

@@ -30,3 +30,20 @@ export ECO_REPAIR_SETUP = 1
 # flat timing reads worse than the top alone, with hold buffers at most 2% of the cells
 export ECO_HOLD_MARGIN = 6
 export ECO_HOLD_BUFFER_PERCENT = 2
+
+# Hold pads where hold repair leaves an end short for want of setup slack, up to six a
+# path, on the estimates and again in each extraction round. On run B22 a port input
+# register read -5.0 ps with 10 ps of uncertainty on the estimates after hold repair and
+# -11.2 ps once extracted, with 22 ps of setup at its own input.
+export ECO_HOLD_PAD_ROUNDS = 6
+
+# Pads go where setup has 30 ps to give. Every short path into that port register that
+# hold repair left runs through its address check's OR tree, whose pins have 22 to 40 ps
+# of setup at the slow corner; a pad (BUFx2) costs about 26 ps there and gives about 11 at the
+# fast corner.
+export ECO_PAD_SETUP = 30
+
+# Route the whole level again from its guides where the routing calls leave markers.
+# On run B22 the buffers of the transition repair in the east strip's middle left 215
+# to 383 markers there after each call.
+export ECO_FULL_ROUTE = 1
