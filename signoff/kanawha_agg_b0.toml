@@ -141,14 +141,15 @@ start = "build/eco_top/results/asap7/kanawha_agg/b0/6_0_routed.def"
 keep = ["outline", "ports", "pins", "pin_order", "clock_tree", "logic"]
 reason = "revision B0 is an ECO on the routed base top that may only resize cells and add buffers and delay cells"
 
-# The routed base top has 201,744 instances as sign-off's placed_cells counts them: the
-# 554,474 components of its DEF less 241,070 decap, 96,127 filler and 15,509 tap cells,
+# The ECO's base, the [frozen] start above, is the routed top of run B22 after its own
+# post-route ECO. It has 203,946 instances as sign-off's placed_cells counts them: the
+# 574,316 components of its DEF less 246,516 decap, 108,321 filler and 15,509 tap cells,
 # the 20 ingress SRAMs and the four slices. The ECO may add 3% of them and move 2%,
 # rounded down.
 [[goal]]
 figure = "cells_added"
-max = 6052
+max = 6118
 
 [[goal]]
 figure = "cells_moved"
-max = 4034
+max = 4078
