@@ -863,8 +863,8 @@ parts) evenly, as measured on a trial placement of the transit registers
 and the third-pass slice, and rounded to whole percents. The pull outputs
 kept 50%, which leaves the slice its margin on pull_sums and
 pull_versions, and slice_ready takes 65%, since the top's part after it is
-the longest. The table gives the parts measured on the top of run B21
-after its ECO and the fourth-pass slice. Every group keeps both margins: the top at least 106.4 ps
+the longest. The table gives the parts measured on the top of run B22
+after its ECO and the fourth-pass slice. Every group keeps both margins: the top at least 123.4 ps
 (slice_ready) and the slice at least 85.8 ps (pull_versions).
 
 .. list-table:: Slice timing budget
@@ -879,109 +879,109 @@ after its ECO and the fourth-pass slice. Every group keeps both margins: the top
      - Top's margin
      - Slice's margin
    * - op_valid
-     - 185.7 ps
+     - 203.0 ps
      - 245.5 ps
      - 417.0 ps
      - 49%
-     - 231.3 ps
+     - 214.0 ps
      - 163.5 ps
    * - op_kind
-     - 238.2 ps
+     - 245.6 ps
      - 244.5 ps
      - 434.0 ps
      - 51%
-     - 195.8 ps
+     - 188.4 ps
      - 147.5 ps
    * - op_slot
-     - 247.0 ps
+     - 276.7 ps
      - 253.4 ps
      - 417.0 ps
      - 49%
-     - 170.0 ps
+     - 140.3 ps
      - 155.6 ps
    * - op_iteration
-     - 258.5 ps
+     - 255.0 ps
      - 248.0 ps
      - 400.0 ps
      - 47%
-     - 141.5 ps
+     - 145.0 ps
      - 178.0 ps
    * - op_worker
-     - 265.9 ps
+     - 283.4 ps
      - 242.5 ps
      - 434.0 ps
      - 51%
-     - 168.1 ps
+     - 150.6 ps
      - 149.5 ps
    * - op_port
-     - 232.7 ps
+     - 245.1 ps
      - 258.3 ps
      - 434.0 ps
      - 51%
-     - 201.3 ps
+     - 188.9 ps
      - 133.7 ps
    * - op_elements
-     - 261.6 ps
+     - 256.7 ps
      - 267.6 ps
      - 425.5 ps
      - 50%
-     - 163.9 ps
+     - 168.8 ps
      - 132.9 ps
    * - scan_in[0:2]
-     - 181.3 ps
+     - 188.4 ps
      - 242.2 ps
      - 382.9 ps
      - 45%
-     - 201.6 ps
+     - 194.5 ps
      - 200.9 ps
    * - pull_valid
-     - 273.5 ps
+     - 258.1 ps
      - 168.2 ps
      - 425.5 ps
      - 50%
-     - 152.0 ps
+     - 167.4 ps
      - 232.3 ps
    * - pull_port
-     - 201.7 ps
+     - 207.0 ps
      - 255.2 ps
      - 425.5 ps
      - 50%
-     - 223.8 ps
+     - 218.5 ps
      - 145.3 ps
    * - pull_tag
-     - 179.1 ps
+     - 142.8 ps
      - 262.4 ps
      - 425.5 ps
      - 50%
-     - 246.4 ps
+     - 282.7 ps
      - 138.1 ps
    * - pull_sums
-     - 214.6 ps
+     - 182.1 ps
      - 306.7 ps
      - 425.5 ps
      - 50%
-     - 210.9 ps
+     - 243.4 ps
      - 93.8 ps
    * - pull_versions
-     - 214.4 ps
+     - 173.9 ps
      - 314.7 ps
      - 425.5 ps
      - 50%
-     - 211.1 ps
+     - 251.6 ps
      - 85.8 ps
    * - slice_ready
-     - 446.7 ps
+     - 429.7 ps
      - 180.4 ps
      - 553.1 ps
      - 65%
-     - 106.4 ps
+     - 123.4 ps
      - 92.5 ps
    * - scan_out[0:2]
-     - 29.4 ps
+     - 27.1 ps
      - 320.1 ps
      - 340.4 ps
      - 40%
-     - 311.0 ps
+     - 313.3 ps
      - 165.5 ps
 
 The ring passes from node to node with no register of the top between two
