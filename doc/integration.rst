@@ -211,8 +211,8 @@ so each slice's clock pin is reached at about the same delay.
        counters, then each slice clears its slots
    * - ring_rst_n
      - 8 ring_clk cycles, with ring_clk running
-     - returns the ring registers to their defaults and loses the frames
-       in the ring
+     - returns the ring registers to their defaults. Frames that leave
+       before ring_out_valid falls are delivered, and the rest are lost
 
 Both resets are active low and asynchronous at the pins. Each level
 synchronizes them itself, so you may assert them at any time and release
