@@ -89,9 +89,11 @@ global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 eco_report "after transition repair"
 
-# Repair setup at the slow corner where the level asks for it
+# Repair setup at the slow corner where the level asks for it, to a margin over zero
+# where it sets one (ECO_SETUP_MARGIN, in ps)
+set ::eco_setup_margin [expr {[env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 0}]
 if {$::env(ECO_REPAIR_SETUP)} {
-  repair_timing -setup -setup_margin 0 -verbose {*}$::env(ECO_SETUP_OPTIONS)
+  repair_timing -setup -setup_margin $::eco_setup_margin -verbose {*}$::env(ECO_SETUP_OPTIONS)
   eco_report "after setup repair"
 }
 
@@ -315,7 +317,7 @@ for {set round 1} {$round <= $slew_rounds && $markers == 0} {incr round} {
   # Repair setup again where the level asks for it: on run B22 the first round's
   # transition repair took setup from +12.2 to -6.0 ps at a response buffer entry
   if {$::env(ECO_REPAIR_SETUP)} {
-    repair_timing -setup -setup_margin 0 -verbose {*}$::env(ECO_SETUP_OPTIONS)
+    repair_timing -setup -setup_margin $::eco_setup_margin -verbose {*}$::env(ECO_SETUP_OPTIONS)
     eco_report "after setup repair, round $round"
   }
   eco_hold_pads "round $round"

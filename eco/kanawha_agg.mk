@@ -26,6 +26,11 @@ export ECO_SLEW_ROUNDS = 4
 # paths took setup to -136 ps on the ECO's estimates, and resizing 22 cells gave it back.
 export ECO_REPAIR_SETUP = 1
 
+# Setup repair keeps 6 ps in hand. On run B22 the final report read the port input
+# register g_ingress[2].u_queue.address_error 3.6 ps below the last round's figure, at
+# -0.5 ps, behind the hold pads on its address check.
+export ECO_SETUP_MARGIN = 6
+
 # Hold repair at the fast corner against 10 ps of uncertainty and the 6 ps by which
 # flat timing reads worse than the top alone, with hold buffers at most 2% of the cells
 export ECO_HOLD_MARGIN = 6
