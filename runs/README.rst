@@ -343,3 +343,23 @@ slice abstract, are estimates too.
      - 28
      - not read
      - 64a4580
+   * - :doc:`top-a0-credits` (B22, ECO)
+     - kanawha_agg
+     - GDS after the ECO
+     - +8.48 (flow's extraction)
+     - 0
+     - +4.52 at FF
+     - 2,529 congested global-route cells
+     - 0
+     - 36,379
+     - c6d3cd8
+   * - :doc:`top-a0-credits` (B0 on B22)
+     - kanawha_agg, B0
+     - ECO to GDS
+     - -1.12 (OpenROAD's extraction), -6.19 (flow's)
+     - -1.12 (OpenROAD's extraction)
+     - +6.26 (10 ps uncertainty)
+     - not applicable
+     - 0
+     - not read
+     - b1e1e73
