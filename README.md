@@ -10,7 +10,7 @@ at 1.175 GHz the engine peaks at 75.2 G elements/s. The design is implemented in
 PDK, as revision A0 and as revision B0, an ECO on A0's routed databases with 10 ps of hold
 uncertainty and a 75 ps limit on data transitions.
 
-![Placed top level, run B21](runs/images/top-a0-strip.png)
+![Placed top level, run B22](runs/images/top-a0-credits.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the design review table is `doc/design_review.rst`, and the notes for
@@ -22,86 +22,99 @@ clock insertion delays in `doc/clock_insertion.rst`.
 
 Sign-off is the `signoff` command; only its verdict SIGNOFF PASS counts as signed off.
 
-Release 1.1 is commit 47cfd58, the last release signed off: from a clean checkout of it,
-one run of `make signoff` gave SIGNOFF PASS on all four configurations, the clock net
-check passed on each sign-off run's extraction and every project check of both revisions
-passed (`runs/release-1.1.rst`, 5 h 14 min). Release 1.0 (commit 23c30f8,
-`runs/release-1.0.rst`) still builds from its commit.
+The design gives each port 16 pull credits and 15 response buffer entries (commit
+87365c7), so a port that pulls every cycle is served one pull a cycle at the 15-cycle
+latency. The top was laid out again on it in both revisions, run B22 and its B0 ECO
+(`runs/top-a0-credits.rst`); the slices' layouts are those of release 1.1, with the same
+final DEFs. On the working build of commit 9ac168a (not one clean-checkout run of `make
+signoff`), sign-off gave:
 
-Release 1.1 holds, against release 1.0:
+- SIGNOFF PASS on both slices (`agg_slice`, 28 checks passed, and `agg_slice_b0`, 29),
+  with the clock net check passing on each extraction (0 of 7,307 pins over 50 ps).
+- The A0 top's (`kanawha_agg`) whole run had not ended when this was written.
+- No whole run on the B0 top (`kanawha_agg_b0`). Runs of the whole command go one at a
+  time and take over two hours at the top, and the layout misses setup at one end by
+  about a picosecond (see Open). Its checks run alone: frozen (6 of 6 items) and placement (4 of 4) passed; its parasitics, slack, corners, electrical and goals checks were stopped before their verdicts, to keep the A0 top's whole run within the machine's memory.
 
-- Slice port budgets by group. The slice's constraints and sign-off configurations give
-  each port group its own share of the period, derived in the specification (Timing
-  budgets). The top's transit registers and the pull capture registers stand beside the
-  slice pins, and every group of the generated table (`doc/slice_budget.rst`, run B21) is
-  within its budget, the top by at least 106.4 ps and the slice by at least 85.8 ps (B0
-  top: 106.3 ps). `make slice-budget` fails where a group is over; on the release 1.0
-  table it fails 13 of 15 groups.
-- The pull capture register in the RTL (commit 1cd4782, with 15 credits and 14 buffer
-  entries a port since commit 07ea622): a pull takes 15 cycles, and a port that only
-  pulls is served 15 pulls in 16 cycles (design review rows PC-1 and L7).
-- The project's clock net check (`make clock-nets-NAME`), which reads every pin of every
-  clock net at SS on each sign-off run's extraction, and the clock insertion delays of
-  both levels, revisions and corners in the hand-off (`doc/clock_insertion.rst`).
-- The A0 slice of the fourth pass (`runs/slice-a0-fourth-pass.rst`) and its B0 ECO
-  (`runs/b0-eco-on-boundary.rst`, 29 cells added, none moved).
-- The A0 top of run B21 (`runs/top-a0-strip.rst`), whose response tiles fill the east
-  strip's whole width, with its post-route ECO, and its B0 ECO, which mends data
-  transitions over 75 ps on OpenROAD's extraction of its routed result (442 cells added
-  and 4 moved of 197,380).
+Release 1.1 is commit 47cfd58, the last release: from a clean checkout of it, one run of
+`make signoff` gave SIGNOFF PASS on all four configurations, the clock net check passed on
+each sign-off run's extraction and every project check of both revisions passed
+(`runs/release-1.1.rst`, 5 h 14 min). Release 1.0 (commit 23c30f8, `runs/release-1.0.rst`)
+still builds from its commit. Against release 1.1 the commits since change:
 
-Since release 1.1, the commits change the CI script (it fails at once, saying so, where
-the build folder's disk has under 30 GB free), the text of the tool row in
-`signoff/pending`, the run records and this README, and the bench: `test=collide` gives
-its random collision rounds factors that move the sums, and fails unless at least 40 of
-their updates do (47 of 72 in sign-off's bench run of both levels, which passed with the
-new bench; the release's sign-off runs ran the bench of the release commit, whose
-collision rounds moved no sum).
+- The RTL (commit 87365c7): 16 credits and 15 buffer entries a port. In release 1.1 a
+  port that only pulls was served 15 pulls in 16 cycles, and under a pull every cycle its
+  latency grew to about 80 cycles. The bench's `test=pull_stream` sends a pull every
+  cycle for 1,200 cycles and checks every pull's latency (it fails on release 1.1's RTL
+  at the sixteenth pull), the bench figure check wants one pull a cycle, and the
+  reference model has 16 credits.
+- The top's layout (run B22) and its scripts: the post-route ECO sizes up the buffers of
+  the raw core reset on its way to the slices, and the B0 ECO pads the hold paths that
+  hold repair leaves short and repairs setup in each of its extraction rounds. The B0
+  configuration's ECO goals come from B22's 203,946 placed cells (6,118 added and 4,078
+  moved at most).
+- The documents: the specification's pull credits, ingress queue places, queue and
+  response timing, round length, ring reset frames and defaults, infinite products and
+  B0 margins, the interface's status wait after a core reset, and the review rows F1, F4,
+  L4 and L7.
+- The CI script, which fails at once where the build folder's disk has under 30 GB free,
+  and `test=collide`, whose random collision rounds now move the sums and which fails
+  unless at least 40 of their updates do.
 
 Open:
 
+- The B0 top of run B22 misses setup at SS by 1.12 ps in the ECO's final report on OpenROAD's extraction, as sign-off extracts, and by 6.19 ps on the flow's own, at
+  g_ingress[2].u_queue.address_error (`signoff/pending`, routed_setup_kanawha_agg_b0).
+  Port 2's input registers input_valid and address_error share the address check's OR
+  tree, and with B0's 10 ps of hold uncertainty the pair keeps about 23 ps between setup
+  and hold; the ECO's hold pads for input_valid cost address_error its setup. The
+  whole sign-off run of the B0 top has not been made.
+- `make own-checks` on the A0 top lists one miss (`signoff/pending`,
+  flat_timing_kanawha_agg): the B0 hold that it derives from the A0 hierarchy reads
+  -2.7 ps at that same input_valid register. Flat timing's setup, A0 hold and skew pass.
 - `signoff/pending` holds the tool row of release 1.0: sign-off's B0 configurations
   cannot hold the SDC to B0's margins. Tried again with this sign-off version (1.6d);
   `make flat-timing-b0` and the B0 ECOs' own count of data pins over 75 ps stand in.
-- In the release run, the lock check of the two slices' and the A0 top's sign-off runs
-  compared nothing (N/A), because the clone had no copy of the locked limits beside it.
-  `signoff run --only lock` passed afterwards on all four configurations of that clone,
-  and the B0 top's run compared it (PASS).
-- The new collision-round check of `test=collide` holds for the bench's fixed seed. At
+- The collision-round check of `test=collide` holds for the bench's fixed seed. At
   another seed, a replaced factor that equals the arithmetic cases' factor at the same
   index changes the ring frames and the random stream after it, and a tensor exponent of
   0 can make updates round to zero, which the check's floor would then report.
+- `test=pull_stream` shares a bench run with `test=pulls` (sign-off runs at most twelve),
+  so in sign-off it starts after a reset in the middle of the run, not from power-up.
 
-The RTL is frozen at commit 07ea622 (see the specification, section RTL freeze).
+The RTL is frozen at commit 87365c7 (see the specification, section RTL freeze).
 
 ## Targets
 
 Each figure names the run that made it. S4 is the fourth-pass slice (commit 295832e and
-the commits before it) and B21 the top run of `runs/top-a0-strip.rst` (commit dc9660d);
-B0-S4 and B0-B21 are their B0 ECOs (B0-B21 from commit fcc9579). Sign-off figures are
-from release 1.1's sign-off runs (R1.1, `runs/release-1.1.rst`), which rebuilt these four
-layouts from a clean checkout of commit 47cfd58 with the same final DEFs, and the flat
-timing, clock net and other check figures from the project's make targets in the same
-run. Figures of release 1.0 are in `runs/release-1.0.rst`.
+the commits before it) and B22 the top run of `runs/top-a0-credits.rst` (commit c6d3cd8);
+B0-S4 and B0-B22 are their B0 ECOs (B0-B22 from commit b1e1e73). Sign-off figures are
+from this build's sign-off runs (SO): the slices' runs started at commit 8a42024 and the
+A0 top's at commit 61725d2, and the commits after them change no RTL, bench, constraint
+or layout script that those runs read. Sign-off figures of the B0 top come from its
+checks run alone (SO, `--only`). Flat timing, clock net and other check figures are from
+the project's make targets on the same layouts. The slices' figures equal those of
+release 1.1, whose layouts they share (`runs/release-1.1.rst`).
 
 | Target | Specification | A0 slice | A0 top | B0 slice | B0 top |
 |---|---|---|---|---|---|
-| core clock, setup at SS | 851 ps | +8.5 ps (S4, R1.1 sign-off) | +8.1 ps (B21, R1.1 sign-off) | +9.0 ps (B0-S4, R1.1 sign-off) | +8.8 ps (B0-B21, R1.1 sign-off) |
-| hold at FF | 5 ps uncertainty (A0), 10 ps (B0) | +12.2 ps (S4, R1.1 sign-off) | +10.4 ps (B21, R1.1 sign-off) | +7.2 ps with 10 ps (B0-S4, R1.1 sign-off) | +6.5 ps with 10 ps (B0-B21, R1.1 sign-off) |
-| data transition | 100 ps (A0), 75 ps (B0) | sign-off's electrical check passed (S4, R1.1) | sign-off's electrical check passed (B21, R1.1) | 0 pins over 75 ps (B0-S4, R1.1 sign-off) | 0 pins over 75 ps (B0-B21, R1.1 sign-off) |
-| clock net transition, every pin at SS | 50 ps | 0 of 7,307 pins over, worst 45.0 ps (S4, R1.1, `make clock-nets-agg_slice` on sign-off's extraction) | 0 of 59,681 pins over, worst 48.3 ps (B21, R1.1, `make clock-nets-kanawha_agg` on sign-off's extraction) | 0 of 7,307 pins over, worst 45.0 ps (B0-S4, R1.1, sign-off's extraction) | 0 of 59,681 pins over, worst 48.3 ps (B0-B21, R1.1, sign-off's extraction) |
-| slice budget, budget less worst top part | at least 0 in every group | | at least 106.4 ps (B21, R1.1, `make slice-budget`) | | at least 106.3 ps (B0-B21, R1.1) |
-| core-domain skew | 120 ps across the hierarchy | | 84.1 ps at SS, 57.1 ps at FF (B21, R1.1 flat timing) | | 84.0 ps at SS, 57.1 ps at FF (B0-B21, R1.1 flat timing) |
-| hold buffers | under 7% of cell area | 2.81% (S4) | 3.61% (B21) | 2.81% (B0-S4) | 3.61% (B0-B21) |
+| core clock, setup at SS | 851 ps | +8.5 ps (S4, SO sign-off) | +8.48 ps (B22, the route judge on the flow's extraction; sign-off not ended) | +9.0 ps (B0-S4, SO sign-off) | -1.12 ps, missed (B0-B22, the ECO's final report on OpenROAD's extraction) |
+| hold at FF | 5 ps uncertainty (A0), 10 ps (B0) | +12.2 ps (S4, SO sign-off) | +4.52 ps (B22, the route judge; sign-off not ended) | +7.2 ps with 10 ps (B0-S4, SO sign-off) | +6.26 ps with 10 ps (B0-B22, the ECO's final report) |
+| data transition | 100 ps (A0), 75 ps (B0) | sign-off's electrical check passed (S4, SO) | sign-off not ended (B22) | 0 pins over 75 ps (B0-S4, SO sign-off) | 0 pins over 75 ps (B0-B22, OpenROAD's extraction of the final layout, timed at SS) |
+| clock net transition, every pin at SS | 50 ps | 0 of 7,307 pins over, worst 45.0 ps (S4, SO, `make clock-nets-agg_slice` on sign-off's extraction) | sign-off not ended (B22) | 0 of 7,307 pins over, worst 45.0 ps (B0-S4, SO, sign-off's extraction) | 0 of 62,639 pins over, worst 44.0 ps (B0-B22, `make clock-nets-kanawha_agg_b0` on OpenROAD's extraction of the final layout) |
+| slice budget, budget less worst top part | at least 0 in every group | | at least 123.4 ps (B22, `make slice-budget`) | | at least 123.2 ps (B0-B22) |
+| core-domain skew | 120 ps across the hierarchy | | 79.2 ps at SS, 47.6 ps at FF (B22, flat timing) | | 79.2 ps at SS, 48.0 ps at FF (B0-B22, flat timing) |
+| flat timing across the hierarchy | setup and hold at least 0 | | setup +3.9 ps at SS, hold +2.3 ps at FF with 5 ps, B0's hold derived from it -2.7 ps, listed (B22) | | setup -6.8 ps at SS (missed), hold +6.5 ps at FF with 10 ps (B0-B22, `make flat-timing-b0`, the flow's extraction) |
+| hold buffers | under 7% of cell area | 2.81% (S4) | 3.81% (B22) | 2.81% (B0-S4) | 3.81% (B0-B22) |
 | SLVT share | at most 25% | 0% | 0% | 0% | 0% |
 | slice utilization | 62% | 62.32% of a 28,535 um2 die (S4, floorplan check) | | 62.33% (B0-S4) | |
 | channels | at most 12 um, plain | | 11.52 um, blocked to cells and signals | | |
 | top aspect ratio | about 1.2:1 | | 524.088 x 442.16 um, 1.185:1 | | |
-| static IR drop | 0.6% slice, 2.4% top | 0.329% worst rail (S4, R1.1 sign-off) | 1.70% worst rail (B21, R1.1 sign-off) | 0.329% worst rail (B0-S4, R1.1 sign-off) | 1.70% worst rail (B0-B21, R1.1 sign-off) |
-| ECO cells added / moved | at most 3% / 2% of the routed A0 cells | | | 29 / 0 of 48,537 (B0-S4) | 442 / 4 of 197,380 (B0-B21) |
-| throughput | 75 G elements/s | 75.206 (bench, `FIGURE peak_gelem_per_s`, commit 07ea622's RTL) | | | |
-| pull latency and rate | 16 cycles; the rate as the specification states it | 15 cycles, 0.9375 a cycle (bench, 15 pulls in 16 cycles) | | | |
-| cells at synthesis | about 30,000 a slice, top under 105,000 | 29,377 (S4) | 101,128 (B21) | | |
+| static IR drop | 0.6% slice, 2.4% top | 0.329% worst rail (S4, SO sign-off) | sign-off not ended (B22) | 0.329% worst rail (B0-S4, SO sign-off) | not run (B0-B22) |
+| ECO cells added / moved | at most 3% / 2% of the routed A0 cells | | | 29 / 0 of 48,537 (B0-S4) | 755 / 17 of 203,946 (B0-B22) |
+| throughput | 75 G elements/s | 75.206 (bench, `FIGURE peak_gelem_per_s`, SO sign-off of the slice) | | | |
+| pull latency and rate | 16 cycles; one pull a cycle on a port that only pulls | 15 cycles, 1 pull a cycle on a port that pulls every cycle (bench, `test=pull_stream` and `test=pulls`, SO sign-off) | | | |
+| cells at synthesis, as sign-off's size check counts them (no macros) | about 30,000 a slice, top under 105,000 | 29,337 (S4) | 103,227 (B22) | | |
 
 Figures that rest on the SRAMs' typical-only views are estimates.
 
