@@ -121,8 +121,9 @@ keeps about 23 ps between setup and hold. A pad (BUFx2, RVT) on the tree costs a
 of setup at SS and gives about 11 ps of hold at FF, so no split leaves both ends a margin.
 The setup miss is listed in ``signoff/pending`` (routed_setup_kanawha_agg_b0).
 
-Two other settings were tried on the same base and left: pads on only the shortest path
-of each end took that end from -5.0 to -1.3 ps in six rounds on the estimates, and LVT
+Other settings were tried on the same base and left. Taking up the wires of only the nets
+at the router markers, after the routing calls, left more markers (790). Pads on only
+the shortest path of each end took that end from -5.0 to -1.3 ps in six rounds on the estimates, and LVT
 pads wherever setup had 22 ps still cost address_error its setup (+0.3 ps on the
 estimates), and that run's route left over 200 markers after three calls, so it was
 stopped while it routed the whole level again. The round with 30 ps and RVT pads without
@@ -148,15 +149,15 @@ were made again because the bench changed: ``agg_slice`` passed 28 checks and
 and +9.0 ps, +12.2 and +7.2 ps, 0.329%) and ``make clock-nets-NAME`` on their extractions
 reading 0 of 7,307 pins over 50 ps (worst 45.0 ps).
 
-The whole sign-off run of the A0 top (`signoff run signoff/kanawha_agg.toml -j 14 --record`) had not ended when this record was written.
+The whole sign-off run of the A0 top (``signoff run signoff/kanawha_agg.toml -j 14
+--record``) had not ended when this record was written.
 
-The B0 top's checks ran alone beside it (``--only
-frozen,placement,parasitics,slack,corners,electrical,goals``): frozen (6 of 6) and
-placement (4 of 4) passed, and the run was stopped before the others ended, since the
-A0 top's first whole run had been killed for want of memory (out of memory at 12.5 GB,
-beside these checks, a B0 ECO trial and the project's checks of B0) and its second ran
-beside them. The whole sign-off run of
-the B0 top has not been made. On its own final layout, OpenROAD's extraction at SS reads
+The B0 top's checks were run alone (``--only
+frozen,placement,parasitics,slack,corners,electrical,goals``) beside the A0 top's run.
+Frozen (6 of 6) and placement (4 of 4) passed, and the run was stopped before the others
+ended, when free memory fell under 6 GB: the A0 top's first whole run had been killed by
+the out-of-memory killer (at 12.5 GB) beside these checks, a B0 ECO trial and the
+project's checks of B0. The whole sign-off run of the B0 top has not been made. On its own final layout, OpenROAD's extraction at SS reads
 no data pin over 75 ps, and ``make clock-nets-kanawha_agg_b0`` on it reads 0 of 62,639
 clock net pins over 50 ps (worst 44.0 ps).
 

@@ -26,15 +26,18 @@ The design gives each port 16 pull credits and 15 response buffer entries (commi
 87365c7), so a port that pulls every cycle is served one pull a cycle at the 15-cycle
 latency. The top was laid out again on it in both revisions, run B22 and its B0 ECO
 (`runs/top-a0-credits.rst`); the slices' layouts are those of release 1.1, with the same
-final DEFs. On the working build of commit 9ac168a (not one clean-checkout run of `make
-signoff`), sign-off gave:
+final DEFs. On the working build of commit 64bc521 (not one clean-checkout run of `make
+signoff`; the commits after it change only the run records and this README), sign-off
+gave:
 
 - SIGNOFF PASS on both slices (`agg_slice`, 28 checks passed, and `agg_slice_b0`, 29),
   with the clock net check passing on each extraction (0 of 7,307 pins over 50 ps).
 - The A0 top's (`kanawha_agg`) whole run had not ended when this was written.
 - No whole run on the B0 top (`kanawha_agg_b0`). Runs of the whole command go one at a
   time and take over two hours at the top, and the layout misses setup at one end by
-  about a picosecond (see Open). Its checks run alone: frozen (6 of 6 items) and placement (4 of 4) passed; its parasitics, slack, corners, electrical and goals checks were stopped before their verdicts, to keep the A0 top's whole run within the machine's memory.
+  about a picosecond (see Open). Of its checks run alone, frozen (6 of 6 items) and
+  placement (4 of 4) passed, and the rest were stopped before their verdicts to keep the
+  A0 top's whole run within the machine's memory.
 
 Release 1.1 is commit 47cfd58, the last release: from a clean checkout of it, one run of
 `make signoff` gave SIGNOFF PASS on all four configurations, the clock net check passed on
@@ -63,7 +66,8 @@ still builds from its commit. Against release 1.1 the commits since change:
 
 Open:
 
-- The B0 top of run B22 misses setup at SS by 1.12 ps in the ECO's final report on OpenROAD's extraction, as sign-off extracts, and by 6.19 ps on the flow's own, at
+- The B0 top of run B22 misses setup at SS by 1.12 ps in the ECO's final report on
+  OpenROAD's extraction, as sign-off extracts, and by 6.19 ps on the flow's own, at
   g_ingress[2].u_queue.address_error (`signoff/pending`, routed_setup_kanawha_agg_b0).
   Port 2's input registers input_valid and address_error share the address check's OR
   tree, and with B0's 10 ps of hold uncertainty the pair keeps about 23 ps between setup
@@ -89,9 +93,10 @@ The RTL is frozen at commit 87365c7 (see the specification, section RTL freeze).
 Each figure names the run that made it. S4 is the fourth-pass slice (commit 295832e and
 the commits before it) and B22 the top run of `runs/top-a0-credits.rst` (commit c6d3cd8);
 B0-S4 and B0-B22 are their B0 ECOs (B0-B22 from commit b1e1e73). Sign-off figures are
-from this build's sign-off runs (SO): the slices' runs started at commit 8a42024 and the
-A0 top's at commit 61725d2, and the commits after them change no RTL, bench, constraint
-or layout script that those runs read. Sign-off figures of the B0 top come from its
+from this build's sign-off runs (SO): the A0 top's run started at commit 64bc521 and the
+slices' at commit 8a42024, whose RTL, bench, constraints and slice layouts are those of
+64bc521 (the commits between change documents, the top's layout scripts and the B0
+top's configuration). Sign-off figures of the B0 top come from its
 checks run alone (SO, `--only`). Flat timing, clock net and other check figures are from
 the project's make targets on the same layouts. The slices' figures equal those of
 release 1.1, whose layouts they share (`runs/release-1.1.rst`).
