@@ -345,10 +345,10 @@ slice abstract, are estimates too.
      - 64a4580
    * - :doc:`top-a0-credits` (B22, ECO)
      - kanawha_agg
-     - GDS after the ECO
+     - GDS after the ECO; sign-off's electrical and slack checks failed, run not ended
      - +8.48 (flow's extraction)
      - 0
-     - +4.52 at FF
+     - -3.24 at FF (sign-off), +4.52 (flow's extraction)
      - 2,529 congested global-route cells
      - 0
      - 36,379

@@ -149,8 +149,25 @@ were made again because the bench changed: ``agg_slice`` passed 28 checks and
 and +9.0 ps, +12.2 and +7.2 ps, 0.329%) and ``make clock-nets-NAME`` on their extractions
 reading 0 of 7,307 pins over 50 ps (worst 45.0 ps).
 
-The whole sign-off run of the A0 top (``signoff run signoff/kanawha_agg.toml -j 14
---record``) had not ended when this record was written.
+The A0 top's whole run (``signoff run signoff/kanawha_agg.toml -j 14 --record``) had
+not ended when this record was written. 82 minutes in, two of its checks had failed::
+
+    FAIL  electrical   12 of 13 items passed, 4899 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: resp0_ready
+    FAIL  slack        34 of 36 items passed, 4928 s
+            fail hold/func/FF: -0.00324 ns (at least 0), req2_data[298] to g_ingress[2].u_queue.input_valid$_DFF_P_/D; 1 of 111602 endpoints miss, by 0.00324 ns in all
+            fail hold/shift/FF: -0.00324 ns (at least 0), req2_data[298] to g_ingress[2].u_queue.input_valid$_DFF_P_/D; 1 of 111602 endpoints miss, by 0.00324 ns in all
+
+and lock, design, size, structure, placement, bench, coverage, equiv, mutants, rtl,
+crossings, gatesim, grid, parasitics and corners had passed. The port resp0_ready drives
+two logic cells and two buffers directly: timing repair put them on the port's net, and
+no step puts a buffer back. The hold miss is the port input register above. Sign-off
+counts the input's external delay from a clock arrival of 441.4 ps at FF and the register
+takes its clock at 517.3 ps, with 5 ps of uncertainty and 5.3 ps of hold, so the data,
+at 524.3 ps, is 3.2 ps short. The flow's final report and the post-route ECO read that
+end at +4.52 ps, since their SDC counts the input budgets from a reference pin that
+sign-off does not take; the ECO applies sign-off's output budgets but not its input
+ones.
 
 The B0 top's checks were run alone (``--only
 frozen,placement,parasitics,slack,corners,electrical,goals``) beside the A0 top's run.

@@ -32,7 +32,13 @@ gave:
 
 - SIGNOFF PASS on both slices (`agg_slice`, 28 checks passed, and `agg_slice_b0`, 29),
   with the clock net check passing on each extraction (0 of 7,307 pins over 50 ps).
-- The A0 top's (`kanawha_agg`) whole run had not ended when this was written.
+- No SIGNOFF PASS on the A0 top (`kanawha_agg`): its whole run had, 82 minutes in, two
+  failed checks, and had not ended when this was written. Electrical failed on
+  port_buffers (the input resp0_ready meets logic with no buffer between) and slack on
+  hold at FF, -3.24 ps with 5 ps of uncertainty in both modes, from req2_data[298] to
+  g_ingress[2].u_queue.input_valid, where the flow's final report read +4.52 ps. Lock,
+  design, size, structure, placement, bench, coverage, equiv, mutants, rtl, crossings,
+  gatesim, grid, parasitics and corners had passed.
 - No whole run on the B0 top (`kanawha_agg_b0`). Runs of the whole command go one at a
   time and take over two hours at the top, and the layout misses setup at one end by
   about a picosecond (see Open). Of its checks run alone, frozen (6 of 6 items) and
@@ -66,6 +72,11 @@ still builds from its commit. Against release 1.1 the commits since change:
 
 Open:
 
+- The A0 top of run B22 is not signed off (above). Its hold miss sits at the port input
+  register that B0 misses setup at: the flow times input ports from a reference pin that
+  sign-off does not take, and read that end 7.8 ps better. The post-route ECO should time
+  inputs as sign-off does, as it already does outputs, and put a buffer on every input
+  port that meets logic.
 - The B0 top of run B22 misses setup at SS by 1.12 ps in the ECO's final report on
   OpenROAD's extraction, as sign-off extracts, and by 6.19 ps on the flow's own, at
   g_ingress[2].u_queue.address_error (`signoff/pending`, routed_setup_kanawha_agg_b0).
@@ -103,10 +114,10 @@ release 1.1, whose layouts they share (`runs/release-1.1.rst`).
 
 | Target | Specification | A0 slice | A0 top | B0 slice | B0 top |
 |---|---|---|---|---|---|
-| core clock, setup at SS | 851 ps | +8.5 ps (S4, SO sign-off) | +8.48 ps (B22, the route judge on the flow's extraction; sign-off not ended) | +9.0 ps (B0-S4, SO sign-off) | -1.12 ps, missed (B0-B22, the ECO's final report on OpenROAD's extraction) |
-| hold at FF | 5 ps uncertainty (A0), 10 ps (B0) | +12.2 ps (S4, SO sign-off) | +4.52 ps (B22, the route judge; sign-off not ended) | +7.2 ps with 10 ps (B0-S4, SO sign-off) | +6.26 ps with 10 ps (B0-B22, the ECO's final report) |
-| data transition | 100 ps (A0), 75 ps (B0) | sign-off's electrical check passed (S4, SO) | sign-off not ended (B22) | 0 pins over 75 ps (B0-S4, SO sign-off) | 0 pins over 75 ps (B0-B22, OpenROAD's extraction of the final layout, timed at SS) |
-| clock net transition, every pin at SS | 50 ps | 0 of 7,307 pins over, worst 45.0 ps (S4, SO, `make clock-nets-agg_slice` on sign-off's extraction) | sign-off not ended (B22) | 0 of 7,307 pins over, worst 45.0 ps (B0-S4, SO, sign-off's extraction) | 0 of 62,639 pins over, worst 44.0 ps (B0-B22, `make clock-nets-kanawha_agg_b0` on OpenROAD's extraction of the final layout) |
+| core clock, setup at SS | 851 ps | +8.5 ps (S4, SO sign-off) | +8.48 ps (B22, the route judge on the flow's extraction); sign-off's setup items passed (SO) | +9.0 ps (B0-S4, SO sign-off) | -1.12 ps, missed (B0-B22, the ECO's final report on OpenROAD's extraction) |
+| hold at FF | 5 ps uncertainty (A0), 10 ps (B0) | +12.2 ps (S4, SO sign-off) | -3.24 ps, missed (B22, SO sign-off, g_ingress[2].u_queue.input_valid); +4.52 ps in the route judge | +7.2 ps with 10 ps (B0-S4, SO sign-off) | +6.26 ps with 10 ps (B0-B22, the ECO's final report) |
+| data transition | 100 ps (A0), 75 ps (B0) | sign-off's electrical check passed (S4, SO) | transition items passed, port_buffers failed on resp0_ready (B22, SO sign-off's electrical check) | 0 pins over 75 ps (B0-S4, SO sign-off) | 0 pins over 75 ps (B0-B22, OpenROAD's extraction of the final layout, timed at SS) |
+| clock net transition, every pin at SS | 50 ps | 0 of 7,307 pins over, worst 45.0 ps (S4, SO, `make clock-nets-agg_slice` on sign-off's extraction) | not read: the check runs on sign-off's extraction after its run (B22) | 0 of 7,307 pins over, worst 45.0 ps (B0-S4, SO, sign-off's extraction) | 0 of 62,639 pins over, worst 44.0 ps (B0-B22, `make clock-nets-kanawha_agg_b0` on OpenROAD's extraction of the final layout) |
 | slice budget, budget less worst top part | at least 0 in every group | | at least 123.4 ps (B22, `make slice-budget`) | | at least 123.2 ps (B0-B22) |
 | core-domain skew | 120 ps across the hierarchy | | 79.2 ps at SS, 47.6 ps at FF (B22, flat timing) | | 79.2 ps at SS, 48.0 ps at FF (B0-B22, flat timing) |
 | flat timing across the hierarchy | setup and hold at least 0 | | setup +3.9 ps at SS, hold +2.3 ps at FF with 5 ps, B0's hold derived from it -2.7 ps, listed (B22) | | setup -6.8 ps at SS (missed), hold +6.5 ps at FF with 10 ps (B0-B22, `make flat-timing-b0`, the flow's extraction) |
@@ -115,7 +126,7 @@ release 1.1, whose layouts they share (`runs/release-1.1.rst`).
 | slice utilization | 62% | 62.32% of a 28,535 um2 die (S4, floorplan check) | | 62.33% (B0-S4) | |
 | channels | at most 12 um, plain | | 11.52 um, blocked to cells and signals | | |
 | top aspect ratio | about 1.2:1 | | 524.088 x 442.16 um, 1.185:1 | | |
-| static IR drop | 0.6% slice, 2.4% top | 0.329% worst rail (S4, SO sign-off) | sign-off not ended (B22) | 0.329% worst rail (B0-S4, SO sign-off) | not run (B0-B22) |
+| static IR drop | 0.6% slice, 2.4% top | 0.329% worst rail (S4, SO sign-off) | not ended in sign-off's run (B22); 1.70% on release 1.1's top, with each rail's bumps 30 um apart, as the integration notes give | 0.329% worst rail (B0-S4, SO sign-off) | not run (B0-B22) |
 | ECO cells added / moved | at most 3% / 2% of the routed A0 cells | | | 29 / 0 of 48,537 (B0-S4) | 755 / 17 of 203,946 (B0-B22) |
 | throughput | 75 G elements/s | 75.206 (bench, `FIGURE peak_gelem_per_s`, SO sign-off of the slice) | | | |
 | pull latency and rate | 16 cycles; one pull a cycle on a port that only pulls | 15 cycles, 1 pull a cycle on a port that pulls every cycle (bench, `test=pull_stream` and `test=pulls`, SO sign-off) | | | |
