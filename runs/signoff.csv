@@ -1,8 +1,8 @@
 name,figure,value
-agg_slice,bench_cycles,4354
+agg_slice,bench_cycles,4319
 agg_slice,bench_peak_gelem_per_s,75.206
 agg_slice,bench_pull_latency_cycles,15
-agg_slice,bench_pull_rate_per_cycle,0.9375
+agg_slice,bench_pull_rate_per_cycle,1
 agg_slice,bench_steady_end_ns,2335.1
 agg_slice,bench_steady_start_ns,462.9
 agg_slice,cell_area_um2,6393.72
@@ -13,15 +13,15 @@ agg_slice,exceptions,9
 agg_slice,hold_slack_ns,0.012241
 agg_slice,max_delays_ns,10.851
 agg_slice,period_ns,0.851
-agg_slice,power_mw,160.634
+agg_slice,power_mw,161.085
 agg_slice,setup_slack_ns,0.008464
 agg_slice,synth_cells,29337
 agg_slice,timed_endpoints,38400
 agg_slice,wire_length_um,422730
-agg_slice_b0,bench_cycles,4354
+agg_slice_b0,bench_cycles,4319
 agg_slice_b0,bench_peak_gelem_per_s,75.206
 agg_slice_b0,bench_pull_latency_cycles,15
-agg_slice_b0,bench_pull_rate_per_cycle,0.9375
+agg_slice_b0,bench_pull_rate_per_cycle,1
 agg_slice_b0,bench_steady_end_ns,2335.1
 agg_slice_b0,bench_steady_start_ns,462.9
 agg_slice_b0,cell_area_um2,6395.17
@@ -32,7 +32,7 @@ agg_slice_b0,exceptions,9
 agg_slice_b0,hold_slack_ns,0.007222
 agg_slice_b0,max_delays_ns,10.851
 agg_slice_b0,period_ns,0.851
-agg_slice_b0,power_mw,160.637
+agg_slice_b0,power_mw,161.088
 agg_slice_b0,setup_slack_ns,0.008982
 agg_slice_b0,synth_cells,29337
 agg_slice_b0,timed_endpoints,38400
