@@ -72,9 +72,10 @@ still builds from its commit. Against release 1.1 the commits since change:
 
 Open:
 
-- The A0 top of run B22 is not signed off (above). Its hold miss sits at the port input
-  register that B0 misses setup at: the flow times input ports from a reference pin that
-  sign-off does not take, and read that end 7.8 ps better. The post-route ECO should time
+- The A0 top of run B22 is not signed off (above). Its hold miss is at port 2's input
+  register input_valid, beside the address_error register at which B0 misses setup. The
+  flow times input ports from a reference pin that sign-off does not take, and read that
+  end 7.8 ps better. The post-route ECO should time
   inputs as sign-off does, as it already does outputs, and put a buffer on every input
   port that meets logic.
 - The B0 top of run B22 misses setup at SS by 1.12 ps in the ECO's final report on
