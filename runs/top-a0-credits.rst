@@ -159,7 +159,7 @@ not ended when this record was written. 82 minutes in, two of its checks had fai
             fail hold/shift/FF: -0.00324 ns (at least 0), req2_data[298] to g_ingress[2].u_queue.input_valid$_DFF_P_/D; 1 of 111602 endpoints miss, by 0.00324 ns in all
 
 and lock, design, size, structure, placement, bench, coverage, equiv, mutants, rtl,
-crossings, gatesim, grid, parasitics, corners and (at 5,199 s) macros had passed. The port resp0_ready drives
+crossings, gatesim, grid, parasitics, corners, macros, power and (at 6,574 s) drc had passed. The port resp0_ready drives
 two logic cells and two buffers directly: timing repair put them on the port's net, and
 no step puts a buffer back. The hold miss is the port input register above. Sign-off
 counts the input's external delay from a clock arrival of 441.4 ps at FF and the register

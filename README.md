@@ -38,7 +38,7 @@ gave:
   hold at FF, -3.24 ps with 5 ps of uncertainty in both modes, from req2_data[298] to
   g_ingress[2].u_queue.input_valid, where the flow's final report read +4.52 ps. Lock,
   design, size, structure, placement, bench, coverage, equiv, mutants, rtl, crossings,
-  gatesim, grid, parasitics, corners and macros had passed.
+  gatesim, grid, parasitics, corners, macros, power and drc had passed.
 - No whole run on the B0 top (`kanawha_agg_b0`). Runs of the whole command go one at a
   time and take over two hours at the top, and the layout misses setup at one end by
   about a picosecond (see Open). Of its checks run alone, frozen (6 of 6 items) and
