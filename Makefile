@@ -102,12 +102,14 @@ slice-layout-check:
 top-layout-check:
 	$(SIGNOFF) run signoff/kanawha_agg.toml -j $(SIGNOFF_CORES) --only placement,macros,grid --out build/signoff/kanawha_agg.layout
 
-# Hold the routed levels to zero router markers and zero slack in the flow's own report
+# Hold the routed levels to zero router markers and zero slack: the slice's in the flow's
+# own report, the top's on OpenROAD's extraction, which sign-off runs, with sign-off's
+# port budgets
 slice-route-check:
 	$(PYTHON) scripts/open_items.py route agg_slice --route $(SLICE_LOGS)/5_2_route.json --report $(SLICE_LOGS)/6_report.json
 
 top-route-check:
-	$(PYTHON) scripts/open_items.py route kanawha_agg --route $(TOP_ECO_LOGS)/6_0_eco.json --report $(TOP_ECO_LOGS)/6_report.json
+	$(PYTHON) scripts/open_items.py route kanawha_agg --route $(TOP_ECO_LOGS)/6_0_eco.json --report $(TOP_ECO_LOGS)/6_report_extracted.json
 
 # Prove the routed netlists equal to the RTL; the synthesized top is proved too
 slice-equivalence:
@@ -269,8 +271,8 @@ flat-timing-b0:
 	  FLAT_BLOCK_NETLIST=$(ECO_SLICE_RESULTS)/6_final.v FLAT_BLOCK_SPEF=$(ECO_SLICE_RESULTS)/6_final.spef \
 	  FLAT_CHECK_ARGS='--read-hold-uncertainty-ps 10 --b0-hold-uncertainty-ps 10 --skew-mode b0_func'
 
-# Hold each B0 level to zero router markers and zero slack in its final report. The B0
-# slice's slack is the one that its final report reads on sign-off's extraction.
+# Hold each B0 level to zero router markers and zero slack in its final report, read on
+# sign-off's extraction at both levels.
 .PHONY: slice-b0-route-check top-b0-route-check top-b0-equivalence
 slice-b0-route-check:
 	$(PYTHON) scripts/open_items.py route agg_slice_b0 --route $(ECO_SLICE_WORK)/logs/asap7/agg_slice/b0/6_0_eco.json \
@@ -278,7 +280,7 @@ slice-b0-route-check:
 
 top-b0-route-check:
 	$(PYTHON) scripts/open_items.py route kanawha_agg_b0 --route $(ECO_TOP_WORK)/logs/asap7/kanawha_agg/b0/6_0_eco.json \
-	  --report $(ECO_TOP_WORK)/logs/asap7/kanawha_agg/b0/6_report.json
+	  --report $(ECO_TOP_WORK)/logs/asap7/kanawha_agg/b0/6_report_extracted.json
 
 # Hand-off views of both revisions at both levels into build/handoff/REVISION/LEVEL, each
 # with its manifest. A level whose layout is not built yet fails the target with its name.

@@ -24,13 +24,14 @@ foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
 
-# Time the ports against the built tree, with the output budgets as sign-off counts them
+# Time the ports against the built tree, with the port budgets as sign-off counts them
 source [file join $here output_budgets.tcl]
-read_output_budgets $::env(TOP_SDC_FILE)
+read_port_budgets $::env(TOP_SDC_FILE)
 
-# Report each corner with its own output budgets
+# Report each corner with its own port budgets
+set judged {}
 foreach corner {slow fast} {
-  apply_output_budgets $corner
+  apply_port_budgets $corner
   puts "report: $corner corner"
   report_check_types -scenes $corner -max_delay -min_delay -format slack_only
   foreach side {max min} {
@@ -44,12 +45,23 @@ foreach corner {slow fast} {
     puts [format "report: %s %s WNS %.2f ps at %s, TNS %.2f ps over %d endpoints" $corner \
       [expr {$side eq "max" ? "setup" : "hold"}] [get_property $worst slack] \
       [get_full_name [get_property $worst endpoint]] $total [llength $paths]]
+    dict set judged $corner $side [get_property $worst slack]
   }
 }
 
+# Setup at the slow corner and hold at the fast one, on this extraction, in the final
+# report's metric names and units, in a file of their own (6_report_extracted.json) for
+# the route check. On run B22's post-route ECO, with a buffer on the port resp0_ready,
+# the flow's own extraction read setup -0.63 ps from that port where this one read
+# +3.89 ps at worst.
+set metrics [open $::env(LOG_DIR)/6_report_extracted.json w]
+puts $metrics [format {{"generator": "flow/kanawha_agg/post_final_report.tcl", "spef": "%s", "finish__timing__setup__ws": %.4f, "finish__timing__hold__ws": %.4f}} \
+  [file tail $spef] [dict get $judged slow max] [dict get $judged fast min]]
+close $metrics
+
 # Give the slow corner's setup and the fast corner's hold their own budgets for the clock
-# report. Outputs then read more slack than they have at the fast corner's setup and the
+# report. Ports then read other slack than they have at the fast corner's setup and the
 # slow corner's hold, where the lines above stand.
-apply_output_budgets slow max
-apply_output_budgets fast min
+apply_port_budgets slow max
+apply_port_budgets fast min
 source [file join $here clock_report.tcl]
