@@ -85,6 +85,19 @@ export TOP_SDC_FILE = $(SDC_FILE)
 # flat timing reads worse than the top alone, against the 5 ps of the SDC.
 export HOLD_SLACK_MARGIN = 11
 
+# The post-route ECO pads the ends that hold repair leaves under 10 ps, so that the later
+# revision's 10 ps of uncertainty finds them met, where setup has 40 ps to give: the port
+# input register g_ingress[2].u_queue.input_valid read -3.0 ps on run B22 with sign-off's
+# port budgets, and most of its short paths' own branches of the address check had 40 ps
+# and more. With 30 ps, pads at 31.7 and 32.4 ps took setup to -2.4 ps once extracted.
+export ECO_PAD_GOAL = 10
+export ECO_PAD_SETUP = 40
+
+# After its route, the ECO extracts the result and pads again where an end reads under
+# that goal, in up to three rounds: the estimates of every wire, taken after a pad, read
+# that register 12 ps better than the extracted result
+export ECO_EXTRACT_ROUNDS = 3
+
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(flow_dir)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(flow_dir)/post_global_route.tcl
