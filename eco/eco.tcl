@@ -12,13 +12,31 @@ foreach suffix {odb sdc} {
 load_design 6_0_routed.odb 6_0_routed.sdc
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-source $::env(ECO_SDC_FILE)
+if {[env_var_exists_and_non_empty ECO_PORT_BUDGETS]} {
+  source $::env(ECO_PORT_BUDGETS)
+  read_port_budgets $::env(ECO_SDC_FILE)
+} else {
+  source $::env(ECO_SDC_FILE)
+}
 set_propagated_clock [all_clocks]
 
 # Read the base layout's extracted parasitics into both corners
 foreach corner {slow fast} {
   read_spef -corner $corner $from/6_final.spef
 }
+
+# Where the level names its port budget procedures (ECO_PORT_BUDGETS), set the port
+# budgets as sign-off counts them: from the register nearest each corner's mean clock
+# arrival, setup from the slow corner's late arrival there and hold from the fast
+# corner's early one. The SDC's own reference pin, chosen with both corners loaded, read
+# a port input register's hold 7.8 ps better than sign-off on the top of run B22.
+proc eco_port_budgets {} {
+  if {![env_var_exists_and_non_empty ECO_PORT_BUDGETS]} return
+  set ::port_reference_pins {}
+  apply_port_budgets slow max
+  apply_port_budgets fast min
+}
+eco_port_budgets
 
 # Report setup at the slow corner, hold at both, and the pins over their transition
 # limits: data pins over 75 ps from the limit report, and clock pins over 50 ps at the
@@ -157,6 +175,16 @@ proc eco_hold_pads {label} {
 }
 eco_hold_pads "after hold repair"
 
+# Give each port that repair left meeting logic a buffer of its own, where the level names
+# a buffer for it (ECO_PORT_BUFFER_CELL): on the top of run B22, repair put two gates on
+# the net of the input resp0_ready beside its port buffer
+proc eco_port_buffers {} {
+  if {![env_var_exists_and_non_empty ECO_PORT_BUFFER_CELL]} return
+  buffer_port_nets $::env(ECO_PORT_BUFFER_CELL)
+}
+source [file join $::eco_dir .. flow common port_buffers.tcl]
+eco_port_buffers
+
 # Place the new and resized cells only, with every cell unchanged since the snapshot
 # locked in place
 proc eco_place {snapshot} {
@@ -286,6 +314,7 @@ proc eco_extract {round} {
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
+  eco_port_budgets
 }
 set slew_rounds [expr {[env_var_exists_and_non_empty ECO_SLEW_ROUNDS] ? $::env(ECO_SLEW_ROUNDS) : 0}]
 set pad_rounds [expr {[env_var_exists_and_non_empty ECO_HOLD_PAD_ROUNDS] ? $::env(ECO_HOLD_PAD_ROUNDS) : 0}]
@@ -321,6 +350,7 @@ for {set round 1} {$round <= $slew_rounds && $markers == 0} {incr round} {
     eco_report "after setup repair, round $round"
   }
   eco_hold_pads "round $round"
+  eco_port_buffers
   eco_place $cells_round
   incr touched [eco_unwire $nets_round [eco_changed $cells_round]]
   set markers [eco_route]

@@ -8,6 +8,11 @@ include $(ECO_DIR)/../flow/kanawha_agg/config.mk
 export ECO_FROM ?= $(project_dir)/build/flow_top/results/asap7/kanawha_agg/eco
 export ECO_SDC_FILE = $(project_dir)/constraints/kanawha_agg/b0_func.sdc
 
+# Time the ports as sign-off counts them (the top's port budget procedures), and give each
+# port that repair leaves meeting logic a buffer of its own
+export ECO_PORT_BUDGETS = $(project_dir)/flow/kanawha_agg/output_budgets.tcl
+export ECO_PORT_BUFFER_CELL = BUFx4f_ASAP7_75t_L
+
 # Final report on the B0 constraints, which the top's report reads again for its output
 # budgets
 export TOP_SDC_FILE = $(ECO_SDC_FILE)
@@ -42,11 +47,11 @@ export ECO_HOLD_BUFFER_PERCENT = 2
 # -11.2 ps once extracted, with 22 ps of setup at its own input.
 export ECO_HOLD_PAD_ROUNDS = 6
 
-# Pads go where setup has 30 ps to give. Every short path into that port register that
-# hold repair left runs through its address check's OR tree, whose pins have 22 to 40 ps
-# of setup at the slow corner; a pad (BUFx2) costs about 26 ps there and gives about 11 at the
-# fast corner.
-export ECO_PAD_SETUP = 30
+# Pads go where setup has 40 ps to give. On run B22, with 30 ps, the pads for port 2's
+# input register g_ingress[2].u_queue.input_valid went on its address check's OR tree,
+# where a pad (BUFx2) costs 26 to 34 ps at the slow corner, and took setup at its twin
+# register address_error to -1.12 ps.
+export ECO_PAD_SETUP = 40
 
 # Route the whole level again from its guides where the routing calls leave markers.
 # On run B22 the buffers of the transition repair in the east strip's middle left 215
