@@ -10,10 +10,13 @@ PYTHON ?= python3
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLAT_WORK ?= $(PROJECT_ROOT)/build/flat
 
-# Design: the top's final netlist and parasitics, with each slice copy's
+# Design: the top's final netlist and parasitics, with each slice copy's. The top's are
+# OpenROAD's extraction, which sign-off runs and the top's final report writes: on run
+# B22's second post-route ECO, the flow's own extraction read the port input register
+# g_ingress[2].u_queue.input_valid's hold 5 ps better (+6.9 ps against +1.96 ps).
 FLAT_TOP ?= kanawha_agg
 FLAT_TOP_NETLIST ?= $(PROJECT_ROOT)/build/flow_top/results/asap7/kanawha_agg/eco/6_final.v
-FLAT_TOP_SPEF ?= $(PROJECT_ROOT)/build/flow_top/results/asap7/kanawha_agg/eco/6_final.spef
+FLAT_TOP_SPEF ?= $(PROJECT_ROOT)/build/flow_top/results/asap7/kanawha_agg/eco/6_final_rcx.spef
 FLAT_BLOCK_NETLIST ?= $(PROJECT_ROOT)/build/flow_slice/results/asap7/agg_slice/base/6_final.v
 FLAT_BLOCK_SPEF ?= $(PROJECT_ROOT)/build/flow_slice/results/asap7/agg_slice/base/6_final.spef
 FLAT_BLOCK_INSTANCES ?= u_slice0 u_slice1 u_slice2 u_slice3
