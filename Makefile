@@ -155,7 +155,7 @@ own-checks-b0: scan-order-a0
 	$(MAKE) reset-x-check-layout $(SIM_B0_ARGS)
 	$(MAKE) slice-budget SLICE_BUDGET_WORK=$(PROJECT_ROOT)/build/slice_budget_b0 \
 	  SLICE_BUDGET_RST=$(PROJECT_ROOT)/build/slice_budget_b0/slice_budget.rst SLICE_BUDGET_SDC=constraints/kanawha_agg/b0_func.sdc \
-	  FLAT_TOP_NETLIST=$(ECO_TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(ECO_TOP_RESULTS)/6_final.spef \
+	  FLAT_TOP_NETLIST=$(ECO_TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(ECO_TOP_RESULTS)/6_final_rcx.spef \
 	  FLAT_BLOCK_NETLIST=$(ECO_SLICE_RESULTS)/6_final.v FLAT_BLOCK_SPEF=$(ECO_SLICE_RESULTS)/6_final.spef
 
 # The base chains' order, which the base levels' scan flushes save
@@ -267,7 +267,7 @@ top-b0-equivalence:
 .PHONY: flat-timing-b0
 flat-timing-b0:
 	$(MAKE) flat-timing FLAT_WORK=$(PROJECT_ROOT)/build/flat_b0 FLAT_MODES='b0_func b0_shift' \
-	  FLAT_TOP_NETLIST=$(ECO_TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(ECO_TOP_RESULTS)/6_final.spef \
+	  FLAT_TOP_NETLIST=$(ECO_TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(ECO_TOP_RESULTS)/6_final_rcx.spef \
 	  FLAT_BLOCK_NETLIST=$(ECO_SLICE_RESULTS)/6_final.v FLAT_BLOCK_SPEF=$(ECO_SLICE_RESULTS)/6_final.spef \
 	  FLAT_CHECK_ARGS='--read-hold-uncertainty-ps 10 --b0-hold-uncertainty-ps 10 --skew-mode b0_func'
 
