@@ -130,18 +130,27 @@ eco_report "after hold repair"
 # shortest path of each round took six rounds to gain 3.7 ps.
 proc eco_pad_pin {path} {
   set points [get_property $path points]
+  set small {}
   for {set index [expr {[llength $points] - 1}]} {$index >= 0} {incr index -1} {
     set pin [get_property [lindex $points $index] pin]
     if {[get_property $pin is_port]} break
     if {[get_property $pin direction] ne "input"} continue
     set setup [get_property $pin slack_max]
-    if {[string is double -strict $setup] && $setup >= $::eco_pad_setup} {
-      return $pin
+    if {![string is double -strict $setup]} continue
+    if {$setup >= $::eco_pad_setup} {
+      return [list $pin BUFx2_ASAP7_75t_R]
+    }
+    if {![llength $small] && $::eco_pad_small_cell ne "" && $setup >= $::eco_pad_small_setup} {
+      set small [list $pin $::eco_pad_small_cell]
     }
   }
-  return ""
+  return $small
 }
 set ::eco_pad_setup [expr {[env_var_exists_and_non_empty ECO_PAD_SETUP] ? $::env(ECO_PAD_SETUP) : 40.0}]
+# Where no pin on a short path has that much setup, a level may name a smaller pad
+# (ECO_PAD_SMALL_CELL) for the latest pin with ECO_PAD_SMALL_SETUP to give
+set ::eco_pad_small_cell [expr {[env_var_exists_and_non_empty ECO_PAD_SMALL_CELL] ? $::env(ECO_PAD_SMALL_CELL) : ""}]
+set ::eco_pad_small_setup [expr {[env_var_exists_and_non_empty ECO_PAD_SMALL_SETUP] ? $::env(ECO_PAD_SMALL_SETUP) : 40.0}]
 proc eco_hold_pads {label} {
   set rounds [expr {[env_var_exists_and_non_empty ECO_HOLD_PAD_ROUNDS] ? $::env(ECO_HOLD_PAD_ROUNDS) : 0}]
   set goal [expr {[env_var_exists_and_non_empty ECO_PAD_GOAL] ? $::env(ECO_PAD_GOAL) : 5}]
@@ -154,16 +163,22 @@ proc eco_hold_pads {label} {
         -slack_max $goal] {
       set end [get_property $path endpoint]
       if {[get_property $end is_port]} continue
-      set pin [eco_pad_pin $path]
-      if {$pin eq ""} {
+      set pad [eco_pad_pin $path]
+      if {![llength $pad]} {
         dict set setup_short [get_full_name $end] 1
         continue
       }
-      lappend short $pin
+      lassign $pad pin cell
+      if {![dict exists $short $pin]} {
+        dict set short $pin $cell
+      }
     }
-    if {![llength $short]} break
-    foreach pin [lsort -unique $short] {
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name hold_pad -net_name hold_pad
+    if {![dict size $short]} break
+    dict for {pin cell} $short {
+      if {$cell ne "BUFx2_ASAP7_75t_R"} {
+        puts [format "eco: %s pad %s at %s (setup %.1f ps)" $label $cell [get_full_name $pin] [get_property $pin slack_max]]
+      }
+      insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name hold_pad -net_name hold_pad
       incr pads
     }
   }

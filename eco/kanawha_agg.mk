@@ -53,6 +53,15 @@ export ECO_HOLD_PAD_ROUNDS = 6
 # register address_error to -1.12 ps.
 export ECO_PAD_SETUP = 40
 
+# Where no pin on a short path has 40 ps of setup, an LVT pad (BUFx2) goes where it has
+# 30 ps. On the A0 top of run B23 the short paths into g_ingress[1].u_queue.input_valid
+# (from req1_data[301] to [304]) and g_ingress[2].u_queue.input_valid (from req2_data[305]
+# and [308]) read 4.9 to 6.1 and 2.0 to 2.1 ps of hold with A0's 5 ps, so up to 3.2 ps
+# short with B0's 10, and their own branches of the address check have 29 to 38 ps of
+# setup at SS
+export ECO_PAD_SMALL_CELL = BUFx2_ASAP7_75t_L
+export ECO_PAD_SMALL_SETUP = 30
+
 # Route the whole level again from its guides where the routing calls leave markers.
 # On run B22 the buffers of the transition repair in the east strip's middle left 215
 # to 383 markers there after each call.
