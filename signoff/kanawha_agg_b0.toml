@@ -141,15 +141,15 @@ start = "build/eco_top/results/asap7/kanawha_agg/b0/6_0_routed.def"
 keep = ["outline", "ports", "pins", "pin_order", "clock_tree", "logic"]
 reason = "revision B0 is an ECO on the routed base top that may only resize cells and add buffers and delay cells"
 
-# The ECO's base, the [frozen] start above, is the routed top of run B22 after its own
-# post-route ECO. It has 203,946 instances as sign-off's placed_cells counts them: the
-# 574,316 components of its DEF less 246,516 decap, 108,321 filler and 15,509 tap cells,
-# the 20 ingress SRAMs and the four slices. The ECO may add 3% of them and move 2%,
-# rounded down.
+# The ECO's base, the [frozen] start above, is the routed top of run B23 (run B22's
+# routed base after the post-route ECO of commit 84e4f54). It has 203,968 instances as
+# sign-off's placed_cells counts them: the 574,330 components of its DEF less 246,509
+# decap, 108,320 filler and 15,509 tap cells, the 20 ingress SRAMs and the four slices.
+# The ECO may add 3% of them and move 2%, rounded down.
 [[goal]]
 figure = "cells_added"
-max = 6118
+max = 6119
 
 [[goal]]
 figure = "cells_moved"
-max = 4078
+max = 4079
