@@ -257,10 +257,10 @@ top-b0:
 	$(MAKE) kanawha_agg-b0
 
 slice-b0-equivalence:
-	$(MAKE) equivalence-agg_slice NETLIST=$(ECO_SLICE_RESULTS)/6_final.odb EQUIVALENCE_WORK=$(ECO_SLICE_WORK)/eqcheck
+	$(MAKE) equivalence-agg_slice NETLIST=$(ECO_SLICE_RESULTS)/6_final.odb EQUIVALENCE_WORK=$(ECO_SLICE_WORK)/equivalence
 
 top-b0-equivalence:
-	$(MAKE) equivalence-kanawha_agg NETLIST=$(ECO_TOP_RESULTS)/6_final.odb EQUIVALENCE_WORK=$(ECO_TOP_WORK)/eqcheck
+	$(MAKE) equivalence-kanawha_agg NETLIST=$(ECO_TOP_RESULTS)/6_final.odb EQUIVALENCE_WORK=$(ECO_TOP_WORK)/equivalence
 
 # Flat timing of the B0 hierarchy, on the B0 constraints: the hold paths must show B0's
 # 10 ps of uncertainty, against which hold is judged

@@ -70,19 +70,19 @@ def test_row_without_reason_fails(tmp_path):
 
 
 def test_failing_command_listed_stays_open(tmp_path, capsys):
-    pending = write(tmp_path / 'pending', 'eqcheck_routed_x   undecided\n')
-    assert open_items.main(['--pending', pending, 'run', 'eqcheck_routed_x', '--', 'false']) == 0
-    assert 'open  eqcheck_routed_x: exit 1' in capsys.readouterr().out
+    pending = write(tmp_path / 'pending', 'equivalence_routed_x   undecided\n')
+    assert open_items.main(['--pending', pending, 'run', 'equivalence_routed_x', '--', 'false']) == 0
+    assert 'open  equivalence_routed_x: exit 1' in capsys.readouterr().out
 
 
 def test_failing_command_unlisted_fails(tmp_path):
     pending = write(tmp_path / 'pending', '')
-    assert open_items.main(['--pending', pending, 'run', 'eqcheck_routed_x', '--', 'false']) == 1
+    assert open_items.main(['--pending', pending, 'run', 'equivalence_routed_x', '--', 'false']) == 1
 
 
 def test_passing_command_passes(tmp_path):
     pending = write(tmp_path / 'pending', '')
-    assert open_items.main(['--pending', pending, 'run', 'eqcheck_routed_x', '--', 'true']) == 0
+    assert open_items.main(['--pending', pending, 'run', 'equivalence_routed_x', '--', 'true']) == 0
 
 
 def test_missing_command_fails(tmp_path):
