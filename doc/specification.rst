@@ -863,8 +863,8 @@ parts) evenly, as measured on a trial placement of the transit registers
 and the third-pass slice, and rounded to whole percents. The pull outputs
 kept 50%, which leaves the slice its margin on pull_sums and
 pull_versions, and slice_ready takes 65%, since the top's part after it is
-the longest. The table gives the parts measured on the top of run B22
-after its ECO and the fourth-pass slice. Every group keeps both margins: the top at least 123.4 ps
+the longest. The table gives the parts measured on the top of run B23
+(run B22's routed base after its second post-route ECO) and the fourth-pass slice. Every group keeps both margins: the top at least 134.4 ps
 (slice_ready) and the slice at least 85.8 ps (pull_versions).
 
 .. list-table:: Slice timing budget
@@ -879,109 +879,109 @@ after its ECO and the fourth-pass slice. Every group keeps both margins: the top
      - Top's margin
      - Slice's margin
    * - op_valid
-     - 203.0 ps
+     - 200.3 ps
      - 245.5 ps
      - 417.0 ps
      - 49%
-     - 214.0 ps
+     - 216.7 ps
      - 163.5 ps
    * - op_kind
-     - 245.6 ps
+     - 244.5 ps
      - 244.5 ps
      - 434.0 ps
      - 51%
-     - 188.4 ps
+     - 189.5 ps
      - 147.5 ps
    * - op_slot
-     - 276.7 ps
+     - 273.2 ps
      - 253.4 ps
      - 417.0 ps
      - 49%
-     - 140.3 ps
+     - 143.8 ps
      - 155.6 ps
    * - op_iteration
-     - 255.0 ps
+     - 253.6 ps
      - 248.0 ps
      - 400.0 ps
      - 47%
-     - 145.0 ps
+     - 146.4 ps
      - 178.0 ps
    * - op_worker
-     - 283.4 ps
+     - 277.9 ps
      - 242.5 ps
      - 434.0 ps
      - 51%
-     - 150.6 ps
+     - 156.1 ps
      - 149.5 ps
    * - op_port
-     - 245.1 ps
+     - 237.2 ps
      - 258.3 ps
      - 434.0 ps
      - 51%
-     - 188.9 ps
+     - 196.8 ps
      - 133.7 ps
    * - op_elements
-     - 256.7 ps
+     - 252.2 ps
      - 267.6 ps
      - 425.5 ps
      - 50%
-     - 168.8 ps
+     - 173.3 ps
      - 132.9 ps
    * - scan_in[0:2]
-     - 188.4 ps
+     - 185.6 ps
      - 242.2 ps
      - 382.9 ps
      - 45%
-     - 194.5 ps
+     - 197.3 ps
      - 200.9 ps
    * - pull_valid
-     - 258.1 ps
+     - 255.7 ps
      - 168.2 ps
      - 425.5 ps
      - 50%
-     - 167.4 ps
+     - 169.8 ps
      - 232.3 ps
    * - pull_port
-     - 207.0 ps
+     - 199.8 ps
      - 255.2 ps
      - 425.5 ps
      - 50%
-     - 218.5 ps
+     - 225.7 ps
      - 145.3 ps
    * - pull_tag
-     - 142.8 ps
+     - 141.6 ps
      - 262.4 ps
      - 425.5 ps
      - 50%
-     - 282.7 ps
+     - 283.9 ps
      - 138.1 ps
    * - pull_sums
-     - 182.1 ps
+     - 178.4 ps
      - 306.7 ps
      - 425.5 ps
      - 50%
-     - 243.4 ps
+     - 247.1 ps
      - 93.8 ps
    * - pull_versions
-     - 173.9 ps
+     - 171.9 ps
      - 314.7 ps
      - 425.5 ps
      - 50%
-     - 251.6 ps
+     - 253.6 ps
      - 85.8 ps
    * - slice_ready
-     - 429.7 ps
+     - 418.7 ps
      - 180.4 ps
      - 553.1 ps
      - 65%
-     - 123.4 ps
+     - 134.4 ps
      - 92.5 ps
    * - scan_out[0:2]
-     - 27.1 ps
+     - 25.2 ps
      - 320.1 ps
      - 340.4 ps
      - 40%
-     - 313.3 ps
+     - 315.2 ps
      - 165.5 ps
 
 The ring passes from node to node with no register of the top between two
