@@ -363,3 +363,23 @@ slice abstract, are estimates too.
      - 0
      - not read
      - b1e1e73
+   * - :doc:`top-a0-port-budgets` (B23, ECO)
+     - kanawha_agg
+     - GDS after the ECO; sign-off run not ended, every check that ended passed (slack, electrical and drc among them)
+     - +3.9 (sign-off), +3.89 (OpenROAD's extraction)
+     - 0
+     - +1.6 at FF (sign-off), +1.96 (OpenROAD's extraction)
+     - B22's routed base
+     - 0
+     - 35,871
+     - 84e4f54
+   * - :doc:`top-a0-port-budgets` (B0 on B23)
+     - kanawha_agg, B0
+     - ECO to GDS; checks run alone
+     - +4.26 (OpenROAD's extraction)
+     - 0
+     - +2.23 (10 ps uncertainty)
+     - not applicable
+     - 0
+     - 35,928
+     - 2fbb37d
