@@ -10,7 +10,7 @@ at 1.175 GHz the engine peaks at 75.2 G elements/s. The design is implemented in
 PDK, as revision A0 and as revision B0, an ECO on A0's routed databases with 10 ps of hold
 uncertainty and a 75 ps limit on data transitions.
 
-![Placed top level, run B22](runs/images/top-a0-credits.png)
+![Routed top level, run B23 (cells and macros; routing layers hidden)](runs/images/top-a0-port-budgets.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the design review table is `doc/design_review.rst`, and the notes for
@@ -24,26 +24,29 @@ Sign-off is the `signoff` command; only its verdict SIGNOFF PASS counts as signe
 
 The design gives each port 16 pull credits and 15 response buffer entries (commit
 87365c7), so a port that pulls every cycle is served one pull a cycle at the 15-cycle
-latency. The top was laid out again on it in both revisions, run B22 and its B0 ECO
-(`runs/top-a0-credits.rst`); the slices' layouts are those of release 1.1, with the same
-final DEFs. On the working build of commit 64bc521 (not one clean-checkout run of `make
-signoff`; the commits after it change only the run records and this README), sign-off
-gave:
+latency. The top was laid out again on it (run B22, `runs/top-a0-credits.rst`); run B23
+(`runs/top-a0-port-budgets.rst`) keeps B22's routed base and runs the post-route ECO
+again with sign-off's port budgets, a buffer on each port that repair left meeting logic,
+and rounds of extraction and hold pads; the B0 ECO runs on B23. The slices' layouts are
+those of release 1.1, with the same final DEFs. On the working build of commit 84e4f54
+(A0 top) and of commit 2fbb37d (B0 top), not one clean-checkout run of `make signoff`:
 
 - SIGNOFF PASS on both slices (`agg_slice`, 28 checks passed, and `agg_slice_b0`, 29),
-  with the clock net check passing on each extraction (0 of 7,307 pins over 50 ps).
-- No SIGNOFF PASS on the A0 top (`kanawha_agg`): its whole run had, 82 minutes in, two
-  failed checks, and had not ended when this was written. Electrical failed on
-  port_buffers (the input resp0_ready meets logic with no buffer between) and slack on
-  hold at FF, -3.24 ps with 5 ps of uncertainty in both modes, from req2_data[298] to
-  g_ingress[2].u_queue.input_valid, where the flow's final report read +4.52 ps. Lock,
-  design, size, structure, placement, bench, coverage, equiv, mutants, rtl, crossings,
-  gatesim, grid, parasitics, corners, macros, power and drc had passed.
-- No whole run on the B0 top (`kanawha_agg_b0`). Runs of the whole command go one at a
-  time and take over two hours at the top, and the layout misses setup at one end by
-  about a picosecond (see Open). Of its checks run alone, frozen (6 of 6 items) and
-  placement (4 of 4) passed, and the rest were stopped before their verdicts to keep the
-  A0 top's whole run within the machine's memory.
+  from the earlier runs on the same slice layouts and the RTL of commit 87365c7, with the
+  clock net check passing on each extraction (0 of 7,307 pins over 50 ps).
+- A0 top (`kanawha_agg`, run B23): no verdict yet. Its whole run (`-j 8`, started at
+  17:39 on the working build of commit 84e4f54) had not ended when this was written, at
+  3 h 20 min: sign-off's timing audit of the port budgets, one port at a time, was on
+  its second pass. Every check that had ended passed: lock, design, size, structure,
+  placement, equiv, grid, coverage, bench, rtl, crossings, gatesim, mutants, electrical
+  (13 of 13 items, port buffers included), parasitics, slack (36 of 36: setup +3.9 ps at
+  SS, hold +1.6 ps at FF), corners, power and drc (3 of 3). Macros, routing, ir, clocks,
+  sdc, constrained, exceptions, levels, goals and record had given no verdict. The two
+  checks that failed on run B22 pass on B23.
+- B0 top (`kanawha_agg_b0`, B0-B23): no whole sign-off run. Runs of the whole command go
+  one at a time at the top and take over two hours, and the A0 top's ran first. Its checks run alone
+  (`--only frozen,placement,parasitics,slack,corners,electrical,goals`): frozen (6 of 6
+  items) and placement (4 of 4) passed; the rest had not ended when this was written.
 
 Release 1.1 is commit 47cfd58, the last release: from a clean checkout of it, one run of
 `make signoff` gave SIGNOFF PASS on all four configurations, the clock net check passed on
@@ -57,11 +60,17 @@ still builds from its commit. Against release 1.1 the commits since change:
   cycle for 1,200 cycles and checks every pull's latency (it fails on release 1.1's RTL
   at the sixteenth pull), the bench figure check wants one pull a cycle, and the
   reference model has 16 credits.
-- The top's layout (run B22) and its scripts: the post-route ECO sizes up the buffers of
-  the raw core reset on its way to the slices, and the B0 ECO pads the hold paths that
-  hold repair leaves short and repairs setup in each of its extraction rounds. The B0
-  configuration's ECO goals come from B22's 203,946 placed cells (6,118 added and 4,078
-  moved at most).
+- The top's layout (runs B22 and B23) and its scripts. The post-route ECO sizes up the
+  buffers of the raw core reset on its way to the slices; it and the final report time
+  the ports with the port budgets as sign-off counts them, from the register nearest
+  each corner's mean clock arrival, where the SDC's own pin had read port 2's input
+  register 7.8 ps better than sign-off; it gives each port that repair left meeting
+  logic a buffer; and it pads hold paths in rounds of OpenROAD's extraction, each pad
+  where setup has 40 ps to give. The B0 ECO takes the same port budgets and port
+  buffers, pads in each extraction round (an LVT pad where setup has 30 ps but not 40)
+  and repairs setup in each round. The route checks of the top and flat timing read the
+  top on OpenROAD's extraction, as sign-off extracts. The B0 configuration's ECO goals
+  come from B23's 203,968 placed cells (6,119 added and 4,079 moved at most).
 - The documents: the specification's pull credits, ingress queue places, queue and
   response timing, round length, ring reset frames and defaults, infinite products and
   B0 margins, the interface's status wait after a core reset, and the review rows F1, F4,
@@ -72,25 +81,35 @@ still builds from its commit. Against release 1.1 the commits since change:
 
 Open:
 
-- The A0 top of run B22 is not signed off (above). Its hold miss is at port 2's input
-  register input_valid, beside the address_error register at which B0 misses setup. The
-  flow times input ports from a reference pin that sign-off does not take, and read that
-  end 7.8 ps better. The post-route ECO should time
-  inputs as sign-off does, as it already does outputs, and put a buffer on every input
-  port that meets logic.
-- The B0 top of run B22 misses setup at SS by 1.12 ps in the ECO's final report on
-  OpenROAD's extraction, as sign-off extracts, and by 6.19 ps on the flow's own, at
-  g_ingress[2].u_queue.address_error (`signoff/pending`, routed_setup_kanawha_agg_b0).
-  Port 2's input registers input_valid and address_error share the address check's OR
-  tree, and with B0's 10 ps of hold uncertainty the pair keeps about 23 ps between setup
-  and hold; the ECO's hold pads for input_valid cost address_error its setup. The
-  whole sign-off run of the B0 top has not been made.
+- The A0 top's whole sign-off run on B23 had not ended (above): ten checks had given no
+  verdict, so the A0 top is not signed off yet.
+- The B0 top (B0-B23) has no whole sign-off run. Its route check, proof against the RTL,
+  flat timing, clock net check and the project's B0 checks pass, and of sign-off's checks
+  run alone frozen and placement passed (above).
 - `make own-checks` on the A0 top lists one miss (`signoff/pending`,
-  flat_timing_kanawha_agg): the B0 hold that it derives from the A0 hierarchy reads
-  -2.7 ps at that same input_valid register. Flat timing's setup, A0 hold and skew pass.
+  flat_timing_kanawha_agg): the B0 hold that it derives from the A0 hierarchy of B23
+  reads -3.2 ps at g_ingress[2].u_queue.input_valid, from req2_data[308]. The B0 ECO pads
+  those paths (with LVT pads, where setup has 30 to 37 ps), and `make flat-timing-b0`
+  reads the B0 hierarchy at +2.0 ps with 10 ps.
+- The A0 top keeps +1.6 ps of hold in sign-off at that register, on its paths from
+  req2_data[305] and [308]: their branch of the address check has 37 to 38 ps of setup at
+  SS, under the 40 ps that the post-route ECO's RVT pads want (a pad costs 26 to 34 ps
+  there).
+- The ECOs' repairs time the nets that they change on the global route's estimates, which
+  can read far from the extraction that follows: in the B0 ECO on B23, round 1's repairs
+  read setup +4.7 ps on the estimates and round 2's extraction -44.3 ps. Later
+  extraction rounds and the final report judge the result, and the last round's repairs
+  only the final report and the project's checks.
+- `doc/clock_insertion.rst` gives the clock insertion delays of run B22 and its B0 ECO.
+  The post-route and B0 ECOs of B23 leave the clock trees as they were, but the table was
+  not timed again on B23.
+- The figures above are from the working build, not from one clean-checkout run of `make
+  signoff`, and the CI of this commit has not been run here; its layout half rebuilds
+  B22's base, B23's post-route ECO and the B0 ECO from the committed scripts.
 - `signoff/pending` holds the tool row of release 1.0: sign-off's B0 configurations
-  cannot hold the SDC to B0's margins. Tried again with this sign-off version (1.6d);
-  `make flat-timing-b0` and the B0 ECOs' own count of data pins over 75 ps stand in.
+  cannot hold the SDC to B0's margins. Tried a sixth time with this sign-off version
+  (1.6d); `make flat-timing-b0` and the B0 ECOs' own count of data pins over 75 ps stand
+  in.
 - The collision-round check of `test=collide` holds for the bench's fixed seed. At
   another seed, a replaced factor that equals the arithmetic cases' factor at the same
   index changes the ring frames and the random stream after it, and a tensor exponent of
@@ -103,35 +122,35 @@ The RTL is frozen at commit 87365c7 (see the specification, section RTL freeze).
 ## Targets
 
 Each figure names the run that made it. S4 is the fourth-pass slice (commit 295832e and
-the commits before it) and B22 the top run of `runs/top-a0-credits.rst` (commit c6d3cd8);
-B0-S4 and B0-B22 are their B0 ECOs (B0-B22 from commit b1e1e73). Sign-off figures are
-from this build's sign-off runs (SO): the A0 top's run started at commit 64bc521 and the
-slices' at commit 8a42024, whose RTL, bench, constraints and slice layouts are those of
-64bc521 (the commits between change documents, the top's layout scripts and the B0
-top's configuration). Sign-off figures of the B0 top come from its
-checks run alone (SO, `--only`). Flat timing, clock net and other check figures are from
-the project's make targets on the same layouts. The slices' figures equal those of
-release 1.1, whose layouts they share (`runs/release-1.1.rst`).
+the commits before it), B22 the top run of `runs/top-a0-credits.rst` (commit c6d3cd8) and
+B23 B22's routed base with the post-route ECO of commit 84e4f54
+(`runs/top-a0-port-budgets.rst`); B0-S4 and B0-B23 are the B0 ECOs of S4 and B23 (B0-B23
+from commit 2fbb37d). Sign-off figures (SO) are from this build's sign-off runs: the A0
+top's on the working build of commit 84e4f54, the slices' on that of commit 8a42024,
+whose RTL, bench, constraints and slice layouts are those of 84e4f54. Sign-off figures of
+the B0 top come from its checks run alone (SO, `--only`). Flat timing, clock net and other
+check figures are from the project's make targets on the same layouts. The slices'
+figures equal those of release 1.1, whose layouts they share (`runs/release-1.1.rst`).
 
 | Target | Specification | A0 slice | A0 top | B0 slice | B0 top |
 |---|---|---|---|---|---|
-| core clock, setup at SS | 851 ps | +8.5 ps (S4, SO sign-off) | +8.48 ps (B22, the route judge on the flow's extraction); sign-off's setup items passed (SO) | +9.0 ps (B0-S4, SO sign-off) | -1.12 ps, missed (B0-B22, the ECO's final report on OpenROAD's extraction) |
-| hold at FF | 5 ps uncertainty (A0), 10 ps (B0) | +12.2 ps (S4, SO sign-off) | -3.24 ps, missed (B22, SO sign-off, g_ingress[2].u_queue.input_valid); +4.52 ps in the route judge | +7.2 ps with 10 ps (B0-S4, SO sign-off) | +6.26 ps with 10 ps (B0-B22, the ECO's final report) |
-| data transition | 100 ps (A0), 75 ps (B0) | sign-off's electrical check passed (S4, SO) | transition items passed, port_buffers failed on resp0_ready (B22, SO sign-off's electrical check) | 0 pins over 75 ps (B0-S4, SO sign-off) | 0 pins over 75 ps (B0-B22, OpenROAD's extraction of the final layout, timed at SS) |
-| clock net transition, every pin at SS | 50 ps | 0 of 7,307 pins over, worst 45.0 ps (S4, SO, `make clock-nets-agg_slice` on sign-off's extraction) | not read: the check runs on sign-off's extraction after its run (B22) | 0 of 7,307 pins over, worst 45.0 ps (B0-S4, SO, sign-off's extraction) | 0 of 62,639 pins over, worst 44.0 ps (B0-B22, `make clock-nets-kanawha_agg_b0` on OpenROAD's extraction of the final layout) |
-| slice budget, budget less worst top part | at least 0 in every group | | at least 123.4 ps (B22, `make slice-budget`) | | at least 123.2 ps (B0-B22) |
-| core-domain skew | 120 ps across the hierarchy | | 79.2 ps at SS, 47.6 ps at FF (B22, flat timing) | | 79.2 ps at SS, 48.0 ps at FF (B0-B22, flat timing) |
-| flat timing across the hierarchy | setup and hold at least 0 | | setup +3.9 ps at SS, hold +2.3 ps at FF with 5 ps, B0's hold derived from it -2.7 ps, listed (B22) | | setup -6.8 ps at SS (missed), hold +6.5 ps at FF with 10 ps (B0-B22, `make flat-timing-b0`, the flow's extraction) |
-| hold buffers | under 7% of cell area | 2.81% (S4) | 3.81% (B22) | 2.81% (B0-S4) | 3.81% (B0-B22) |
+| core clock, setup at SS | 851 ps | +8.5 ps (S4, SO sign-off) | +3.9 ps (B23, SO sign-off, resp0_ready to g_response[0].u_buffer.response_data[325]) | +9.0 ps (B0-S4, SO sign-off) | +4.26 ps (B0-B23, the ECO's final report on OpenROAD's extraction) |
+| hold at FF | 5 ps uncertainty (A0), 10 ps (B0) | +12.2 ps (S4, SO sign-off) | +1.6 ps (B23, SO sign-off, g_ingress[2].u_queue.input_valid from req2_data[308]) | +7.2 ps with 10 ps (B0-S4, SO sign-off) | +2.23 ps with 10 ps (B0-B23, the ECO's final report) |
+| data transition | 100 ps (A0), 75 ps (B0) | sign-off's electrical check passed (S4, SO) | sign-off's electrical check passed, port buffers included (B23, SO) | 0 pins over 75 ps (B0-S4, SO sign-off) | 0 pins over 75 ps (B0-B23, OpenROAD's extraction of the final layout, timed at SS) |
+| clock net transition, every pin at SS | 50 ps | 0 of 7,307 pins over, worst 45.0 ps (S4, SO, `make clock-nets-agg_slice` on sign-off's extraction) | not read: the check runs on sign-off's extraction, whose run had not ended (B23) | 0 of 7,307 pins over, worst 45.0 ps (B0-S4, SO, sign-off's extraction) | 0 of 62,639 pins over, worst 44.0 ps (B0-B23, `make clock-nets-kanawha_agg_b0` on OpenROAD's extraction of the final layout) |
+| slice budget, budget less worst top part | at least 0 in every group | | at least 134.4 ps (B23, `make slice-budget`) | | at least 134.3 ps (B0-B23) |
+| core-domain skew | 120 ps across the hierarchy | | 79.6 ps at SS, 45.6 ps at FF (B23, flat timing) | | 79.6 ps at SS, 45.6 ps at FF (B0-B23, flat timing) |
+| flat timing across the hierarchy | setup and hold at least 0 | | setup +3.9 ps at SS, hold +1.8 ps at FF with 5 ps; B0's hold derived from it -3.2 ps, listed (B23, `make flat-timing` on OpenROAD's extraction of the top) | | setup +4.5 ps at SS, hold +2.0 ps at FF with 10 ps (B0-B23, `make flat-timing-b0`, OpenROAD's extraction of the top) |
+| hold buffers | under 7% of cell area | 2.81% (S4) | 3.81% (B23) | 2.81% (B0-S4) | 3.81% (B0-B23) |
 | SLVT share | at most 25% | 0% | 0% | 0% | 0% |
 | slice utilization | 62% | 62.32% of a 28,535 um2 die (S4, floorplan check) | | 62.33% (B0-S4) | |
 | channels | at most 12 um, plain | | 11.52 um, blocked to cells and signals | | |
 | top aspect ratio | about 1.2:1 | | 524.088 x 442.16 um, 1.185:1 | | |
-| static IR drop | 0.6% slice, 2.4% top | 0.329% worst rail (S4, SO sign-off) | not ended in sign-off's run (B22); 1.70% on release 1.1's top, with each rail's bumps 30 um apart, as the integration notes give | 0.329% worst rail (B0-S4, SO sign-off) | not run (B0-B22) |
-| ECO cells added / moved | at most 3% / 2% of the routed A0 cells | | | 29 / 0 of 48,537 (B0-S4) | 755 / 17 of 203,946 (B0-B22) |
+| static IR drop | 0.6% slice, 2.4% top | 0.329% worst rail (S4, SO sign-off) | no verdict: sign-off's run had not ended (B23); 1.70% on release 1.1's top, with each rail's bumps 30 um apart, as the integration notes give | 0.329% worst rail (B0-S4, SO sign-off) | not run (B0-B23) |
+| ECO cells added / moved | at most 3% / 2% of the routed A0 cells | | | 29 / 0 of 48,537 (B0-S4) | 929 / 30 of 203,968 (B0-B23) |
 | throughput | 75 G elements/s | 75.206 (bench, `FIGURE peak_gelem_per_s`, SO sign-off of the slice) | | | |
 | pull latency and rate | 16 cycles; one pull a cycle on a port that only pulls | 15 cycles, 1 pull a cycle on a port that pulls every cycle (bench, `test=pull_stream` and `test=pulls`, SO sign-off) | | | |
-| cells at synthesis, as sign-off's size check counts them (no macros) | about 30,000 a slice, top under 105,000 | 29,337 (S4) | 103,227 (B22) | | |
+| cells at synthesis, as sign-off's size check counts them (no macros) | about 30,000 a slice, top under 105,000 | 29,337 (S4) | 103,227 (B22, whose netlist B23 keeps) | | |
 
 Figures that rest on the SRAMs' typical-only views are estimates.
 
