@@ -365,7 +365,7 @@ slice abstract, are estimates too.
      - b1e1e73
    * - :doc:`top-a0-port-budgets` (B23, ECO)
      - kanawha_agg
-     - GDS after the ECO; sign-off run not ended, every check that ended passed (slack, electrical and drc among them)
+     - GDS after the ECO; sign-off run not ended, every check that ended passed (slack, electrical, drc and ir among them)
      - +3.9 (sign-off), +3.89 (OpenROAD's extraction)
      - 0
      - +1.6 at FF (sign-off), +1.96 (OpenROAD's extraction)

@@ -116,7 +116,7 @@ Sign-off of the A0 top
 ----------------------
 
 ``signoff run signoff/kanawha_agg.toml -j 8 --record`` started on B23 at 17:39 and had not
-ended when this record was written, 3 h 20 min in. Every check that had ended passed::
+ended when this record was written, 4 h 25 min in. Every check that had ended passed::
 
     PASS  lock         2 of 2 items passed, 0 s
     PASS  design       14 of 14 items passed, 67 s
@@ -137,14 +137,19 @@ ended when this record was written, 3 h 20 min in. Every check that had ended pa
     PASS  corners      11 of 11 items passed, 6781 s
     PASS  power        4 of 4 items passed, 6870 s
     PASS  drc          3 of 3 items passed, 11459 s
+    PASS  macros       11 of 11 items passed, 14571 s
+    PASS  exceptions   3 of 3 items passed, 15401 s
+    PASS  clocks       16 of 16 items passed, 15407 s
+    PASS  sdc          23 of 23 items passed, 15434 s
+    PASS  ir           2 of 2 items passed, 15566 s
 
 Its worst setup, at SS, is +3.9 ps from resp0_ready to
 g_response[0].u_buffer.response_data[325] (the ECO's final report: +3.89 ps), and its
 worst hold, at FF, +1.6 ps from req2_data[308] to g_ingress[2].u_queue.input_valid (the
-ECO's final report: +1.96 ps), in both modes. The timing audit of the port budgets,
-which times each port before and after the constraints, had taken about 80 minutes over
-its first pass and was on its second; macros, routing, ir, clocks, sdc, constrained,
-exceptions, levels, goals and record had given no verdict. The run ran beside the B0 ECO
+ECO's final report: +1.96 ps), in both modes. The worst static drop is 1.70% on VSS
+(1.23% on VDD). The timing audit of the port budgets, which times each port before and
+after the constraints, took about 80 minutes a pass; routing, constrained, levels, goals
+and record had given no verdict. The run ran beside the B0 ECO
 and, later, the B0 top's checks run alone; memory ran out once, when gatesim compiled
 beside two timer sessions and the first B0 ECO, which was stopped.
 
@@ -222,8 +227,14 @@ its extraction) are judged only by the final report and the checks below.
 ``make top-b0-route-check`` and ``make top-b0-equivalence`` pass, and so does ``make
 own-checks-b0`` (flat timing, cell mix, scan flushes in the base chains' order, the reset
 run on the B0 netlists, the slice budget). The row routed_setup_kanawha_agg_b0 left
-``signoff/pending``. No sign-off run of the B0 top was made in this round: the A0 top's
-whole run took the machine first.
+``signoff/pending``. No whole sign-off run of the B0 top was made in this round: the A0
+top's took the machine first. Its checks run alone (``--only
+frozen,placement,parasitics,slack,corners,electrical,goals``, ``-j 2``) had not ended
+when this record was written: frozen (6 of 6) and placement (4 of 4) passed, and the
+timer's reports of the functional mode at SS, TT and FF read setup +4.6 ps at SS (at
+g_ingress[2].u_queue.input_valid from req2_data[293]) and hold +2.4 ps at FF with 10 ps
+(at g_ingress[1].u_queue.input_valid from req1_data[302]). Two earlier tries of these
+checks were stopped by a memory guard that kept the A0 top's run alive.
 
 .. image:: images/top-a0-port-budgets.png
 

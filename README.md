@@ -35,18 +35,21 @@ those of release 1.1, with the same final DEFs. On the working build of commit 8
   from the earlier runs on the same slice layouts and the RTL of commit 87365c7, with the
   clock net check passing on each extraction (0 of 7,307 pins over 50 ps).
 - A0 top (`kanawha_agg`, run B23): no verdict yet. Its whole run (`-j 8`, started at
-  17:39 on the working build of commit 84e4f54) had not ended when this was written, at
-  3 h 20 min: sign-off's timing audit of the port budgets, one port at a time, was on
-  its second pass. Every check that had ended passed: lock, design, size, structure,
+  17:39 on the working build of commit 84e4f54) had not ended when this was written,
+  4 h 25 min in. Every check that had ended passed: lock, design, size, structure,
   placement, equiv, grid, coverage, bench, rtl, crossings, gatesim, mutants, electrical
   (13 of 13 items, port buffers included), parasitics, slack (36 of 36: setup +3.9 ps at
-  SS, hold +1.6 ps at FF), corners, power and drc (3 of 3). Macros, routing, ir, clocks,
-  sdc, constrained, exceptions, levels, goals and record had given no verdict. The two
-  checks that failed on run B22 pass on B23.
+  SS, hold +1.6 ps at FF), corners, power, drc, macros, exceptions, clocks, sdc and ir
+  (2 of 2; worst rail 1.70%). Routing, constrained, levels, goals and record had given
+  no verdict. The two checks that failed on run B22 pass on B23.
 - B0 top (`kanawha_agg_b0`, B0-B23): no whole sign-off run. Runs of the whole command go
   one at a time at the top and take over two hours, and the A0 top's ran first. Its checks run alone
-  (`--only frozen,placement,parasitics,slack,corners,electrical,goals`): frozen (6 of 6
-  items) and placement (4 of 4) passed; the rest had not ended when this was written.
+  (`--only frozen,placement,parasitics,slack,corners,electrical,goals`, `-j 2`, beside
+  the A0 top's run) had not ended when this was written: frozen (6 of 6 items) and
+  placement (4 of 4) passed, and the timer's reports of the functional mode, written at
+  SS, TT and FF, read setup +4.6 ps at SS and hold +2.4 ps at FF with 10 ps; slack,
+  electrical and goals had given no verdict. Two earlier tries were stopped to keep the
+  A0 top's run within the machine's memory.
 
 Release 1.1 is commit 47cfd58, the last release: from a clean checkout of it, one run of
 `make signoff` gave SIGNOFF PASS on all four configurations, the clock net check passed on
@@ -81,7 +84,7 @@ still builds from its commit. Against release 1.1 the commits since change:
 
 Open:
 
-- The A0 top's whole sign-off run on B23 had not ended (above): ten checks had given no
+- The A0 top's whole sign-off run on B23 had not ended (above): five checks had given no
   verdict, so the A0 top is not signed off yet.
 - The B0 top (B0-B23) has no whole sign-off run. Its route check, proof against the RTL,
   flat timing, clock net check and the project's B0 checks pass, and of sign-off's checks
@@ -146,7 +149,7 @@ figures equal those of release 1.1, whose layouts they share (`runs/release-1.1.
 | slice utilization | 62% | 62.32% of a 28,535 um2 die (S4, floorplan check) | | 62.33% (B0-S4) | |
 | channels | at most 12 um, plain | | 11.52 um, blocked to cells and signals | | |
 | top aspect ratio | about 1.2:1 | | 524.088 x 442.16 um, 1.185:1 | | |
-| static IR drop | 0.6% slice, 2.4% top | 0.329% worst rail (S4, SO sign-off) | no verdict: sign-off's run had not ended (B23); 1.70% on release 1.1's top, with each rail's bumps 30 um apart, as the integration notes give | 0.329% worst rail (B0-S4, SO sign-off) | not run (B0-B23) |
+| static IR drop | 0.6% slice, 2.4% top | 0.329% worst rail (S4, SO sign-off) | 1.70% worst rail, VSS (B23, SO sign-off's ir check; VDD 1.23%) | 0.329% worst rail (B0-S4, SO sign-off) | not run (B0-B23) |
 | ECO cells added / moved | at most 3% / 2% of the routed A0 cells | | | 29 / 0 of 48,537 (B0-S4) | 929 / 30 of 203,968 (B0-B23) |
 | throughput | 75 G elements/s | 75.206 (bench, `FIGURE peak_gelem_per_s`, SO sign-off of the slice) | | | |
 | pull latency and rate | 16 cycles; one pull a cycle on a port that only pulls | 15 cycles, 1 pull a cycle on a port that pulls every cycle (bench, `test=pull_stream` and `test=pulls`, SO sign-off) | | | |
