@@ -149,7 +149,7 @@ figures equal those of release 1.1, whose layouts they share (`runs/release-1.1.
 | slice utilization | 62% | 62.32% of a 28,535 um2 die (S4, floorplan check) | | 62.33% (B0-S4) | |
 | channels | at most 12 um, plain | | 11.52 um, blocked to cells and signals | | |
 | top aspect ratio | about 1.2:1 | | 524.088 x 442.16 um, 1.185:1 | | |
-| static IR drop | 0.6% slice, 2.4% top | 0.329% worst rail (S4, SO sign-off) | 1.70% worst rail, VSS (B23, SO sign-off's ir check; VDD 1.23%) | 0.329% worst rail (B0-S4, SO sign-off) | not run (B0-B23) |
+| static IR drop | 0.6% slice, 2.4% top | 0.329% worst rail (S4, SO sign-off) | 1.70% worst rail, VSS, with each rail's bumps 30 um apart as the integration notes give (B23, SO sign-off's ir check; VDD 1.23%) | 0.329% worst rail (B0-S4, SO sign-off) | not run (B0-B23) |
 | ECO cells added / moved | at most 3% / 2% of the routed A0 cells | | | 29 / 0 of 48,537 (B0-S4) | 929 / 30 of 203,968 (B0-B23) |
 | throughput | 75 G elements/s | 75.206 (bench, `FIGURE peak_gelem_per_s`, SO sign-off of the slice) | | | |
 | pull latency and rate | 16 cycles; one pull a cycle on a port that only pulls | 15 cycles, 1 pull a cycle on a port that pulls every cycle (bench, `test=pull_stream` and `test=pulls`, SO sign-off) | | | |
