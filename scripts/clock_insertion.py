@@ -153,8 +153,14 @@ def slice_rows(sessions):
     return rows
 
 
+def offset(value):
+    """A signed offset from the mean arrival: a window whose late end is negative lies wholly
+    before the mean, and one whose early end is positive wholly after it."""
+    return '%+.1f' % value
+
+
 def window(early, early_at, late, late_at):
-    return '-%s (%s) to +%s (%s)' % (ps(early), early_at, ps(late), late_at)
+    return '%s (%s) to %s (%s)' % (offset(-early), early_at, offset(late), late_at)
 
 
 def supply_rows(sessions):
@@ -184,8 +190,8 @@ def narrowest_rows(sessions):
                 cells = [level, revision, clock]
                 for direction, early, late in (('input', 'hold', 'setup'), ('output', 'setup', 'hold')):
                     found = [sessions[(revision, level, corner)]['ports'][(clock, direction)] for corner in CORNERS]
-                    cells.append('-%s to +%s' % (ps(min(entry[early] for entry in found)),
-                                                 ps(min(entry[late] for entry in found))))
+                    cells.append('%s to %s' % (offset(-min(entry[early] for entry in found)),
+                                               offset(min(entry[late] for entry in found))))
                 rows.append(cells)
     return rows
 
@@ -214,7 +220,8 @@ def write_rst(sessions, run, command, out):
     out.write('Figures in ps from the clock pin of each level, with no source latency, from the '
               'routed layouts of %s. Each level, revision and corner is timed in a session of its own '
               'with only that corner\'s libraries (and at the top the slice views of that corner), the '
-              'parasitics of the routed layout and the functional constraints of its revision, on the '
+              'parasitics of the routed layout (at the top OpenROAD\'s extraction, which sign-off runs, and in '
+              'the slice the flow\'s own) and the functional constraints of its revision, on the '
               'built trees. Each figure is the rising edge at a pin, midway between its early and late '
               'arrival under the constraints\' 5%% derates, which is how the port budgets measure the mean '
               'clock arrival. Register pins are the rising-edge flops, without the clock gates and the '

@@ -34,7 +34,9 @@ if {$corner ni {slow typical fast}} {
 }
 set results [setting INSERTION_RESULTS]
 set odb_file [readable $results/6_final.odb]
-set spef_file [readable $results/6_final.spef]
+# The parasitics file in the results folder: the top reads OpenROAD's extraction, which
+# sign-off runs, the slice the flow's own
+set spef_file [readable $results/[setting INSERTION_SPEF_NAME 6_final.spef]]
 set sdc_file [readable [setting INSERTION_SDC]]
 set libraries [setting INSERTION_LIBS]
 foreach library $libraries {

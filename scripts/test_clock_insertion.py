@@ -86,6 +86,18 @@ def test_takes_the_narrowest_spread_over_the_corners():
     assert row[3] == '-%.1f to +%.1f' % (min(entry['hold'] for entry in found), min(entry['setup'] for entry in found))
 
 
+def test_signs_a_window_that_misses_the_mean(logs):
+    print('clock insertion: a negative slack shows as a signed offset, never as +-')
+    edit(logs, 'B0_kanawha_agg_slow.log', 'setup_slack_ps=6.0 setup_at=req1_data[296] hold_slack_ps=36.7',
+         'setup_slack_ps=-3.3 setup_at=req1_data[296] hold_slack_ps=-1.2')
+    sessions = clock_insertion.read_logs(str(logs))
+    row = [row for row in clock_insertion.supply_rows(sessions)
+           if row[:4] == ['kanawha_agg', 'B0', 'core_clk', 'SS']][0]
+    assert row[5] == '+1.2 (req1_data[317]) to -3.3 (req1_data[296])'
+    summary = [row for row in clock_insertion.narrowest_rows(sessions) if row[:3] == ['kanawha_agg', 'B0', 'core_clk']][0]
+    assert summary[3] == '+1.2 to -3.3'
+
+
 @pytest.mark.parametrize('name, old, new, message', [
     ('B0_kanawha_agg_fast.log', 'INSERTION_DONE', 'INSERTION_DON', 'no INSERTION_DONE'),
     ('A0_agg_slice_typical.log', 'INSERTION_DONE', 'INSERTION_ERROR level=agg_slice cannot read x.spef\nINSERTION_DONE',
