@@ -110,9 +110,9 @@ insertion_libs_fast = $(call flat_cell_libs,BC_NLDM_LIB_FILES)
 # One level of one revision at the three corners:
 #   1 revision, 2 level, 3 routed results, 4 functional SDC, 5 macro libraries with CORNER
 #   for the corner's name, 6 masters of the hard blocks, 7 make target that builds the layout,
-#   8 make target that builds the hard blocks' views
+#   8 make target that builds the hard blocks' views, 9 parasitics file in the results
 define INSERTION_LEVEL
-	@for input in $(3)/6_final.odb $(3)/6_final.spef; do \
+	@for input in $(3)/6_final.odb $(3)/$(9); do \
 	  test -s $$input || { echo "clock insertion: FAIL $(1) $(2) cannot be timed: missing $${input#$(PROJECT_ROOT)/} (make $(7))"; exit 1; }; \
 	done
 	@for input in $(foreach corner,slow typical fast,$(subst CORNER,$(corner),$(5))); do \
@@ -120,7 +120,7 @@ define INSERTION_LEVEL
 	done
 	@$(foreach corner,slow typical fast,echo "clock insertion: $(1) $(2) $(corner)"; \
 	  (cd $(PROJECT_ROOT) && INSERTION_LEVEL=$(2) INSERTION_REVISION=$(1) INSERTION_CORNER=$(corner) \
-	    INSERTION_RESULTS=$(3) INSERTION_SDC=$(4) INSERTION_BLOCK_CELLS="$(6)" \
+	    INSERTION_RESULTS=$(3) INSERTION_SPEF_NAME=$(9) INSERTION_SDC=$(4) INSERTION_BLOCK_CELLS="$(6)" \
 	    INSERTION_LIBS="$(insertion_libs_$(corner)) $(subst CORNER,$(corner),$(5))" \
 	    $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) scripts/clock_insertion.tcl \
 	    > $(CLOCK_INSERTION_WORK)/$(1)_$(2)_$(corner).log 2>&1) \
@@ -132,9 +132,9 @@ endef
 clock-insertion:
 	mkdir -p $(CLOCK_INSERTION_WORK)
 	rm -f $(CLOCK_INSERTION_WORK)/*.log
-	$(call INSERTION_LEVEL,A0,agg_slice,$(HANDOFF_A0_SLICE),constraints/agg_slice/func.sdc,$(handoff_sram_128x64),,slice-route)
-	$(call INSERTION_LEVEL,A0,kanawha_agg,$(HANDOFF_A0_TOP),constraints/kanawha_agg/func.sdc,$(handoff_sram_64x64) $(HANDOFF_A0_SLICE_VIEWS)/agg_slice_CORNER.lib,agg_slice,top-route,slice-route)
-	$(call INSERTION_LEVEL,B0,agg_slice,$(HANDOFF_B0_SLICE),constraints/agg_slice/b0_func.sdc,$(handoff_sram_128x64),,slice-b0)
-	$(call INSERTION_LEVEL,B0,kanawha_agg,$(HANDOFF_B0_TOP),constraints/kanawha_agg/b0_func.sdc,$(handoff_sram_64x64) $(HANDOFF_B0_SLICE_VIEWS)/agg_slice_CORNER.lib,agg_slice,top-b0,slice-b0)
+	$(call INSERTION_LEVEL,A0,agg_slice,$(HANDOFF_A0_SLICE),constraints/agg_slice/func.sdc,$(handoff_sram_128x64),,slice-route,,6_final.spef)
+	$(call INSERTION_LEVEL,A0,kanawha_agg,$(HANDOFF_A0_TOP),constraints/kanawha_agg/func.sdc,$(handoff_sram_64x64) $(HANDOFF_A0_SLICE_VIEWS)/agg_slice_CORNER.lib,agg_slice,top-route,slice-route,6_final_rcx.spef)
+	$(call INSERTION_LEVEL,B0,agg_slice,$(HANDOFF_B0_SLICE),constraints/agg_slice/b0_func.sdc,$(handoff_sram_128x64),,slice-b0,,6_final.spef)
+	$(call INSERTION_LEVEL,B0,kanawha_agg,$(HANDOFF_B0_TOP),constraints/kanawha_agg/b0_func.sdc,$(handoff_sram_64x64) $(HANDOFF_B0_SLICE_VIEWS)/agg_slice_CORNER.lib,agg_slice,top-b0,slice-b0,6_final_rcx.spef)
 	cd $(PROJECT_ROOT) && $(PYTHON) scripts/clock_insertion.py $(CLOCK_INSERTION_WORK) --run '$(CLOCK_INSERTION_RUN)' \
 	  -o $(CLOCK_INSERTION_DOC)
