@@ -383,3 +383,23 @@ slice abstract, are estimates too.
      - 0
      - 35,928
      - 2fbb37d
+   * - :doc:`top-b23-signoff` (B23 rebuilt)
+     - kanawha_agg
+     - GDS after the ECO, rebuilt from an empty build folder; sign-off run stopped by the kernel's memory limit at 3 h 33 min, every ended check passed (constrained and lvs among them)
+     - +3.9 (sign-off), +3.89 (OpenROAD's extraction)
+     - 0
+     - +1.6 at FF (sign-off), +1.96 (OpenROAD's extraction)
+     - B22's routed base, rebuilt
+     - 0
+     - 35,871
+     - 33b9cd8
+   * - :doc:`top-b23-signoff` (B0 on B23 rebuilt)
+     - kanawha_agg, B0
+     - ECO to GDS; sign-off's timing checks run alone passed
+     - +4.6 (sign-off, checks run alone), +4.26 (OpenROAD's extraction)
+     - 0
+     - +2.4 (sign-off, 10 ps uncertainty), +2.23 (OpenROAD's extraction)
+     - not applicable
+     - 0
+     - 35,928
+     - 33b9cd8

@@ -1,0 +1,208 @@
+Sign-off of run B23, rebuilt from an empty build folder
+=======================================================
+
+Run B23 (:doc:`top-a0-port-budgets`) was built again from the committed scripts, on a
+machine whose build folder was empty, from a clean checkout of commit 33b9cd8 (whose
+sources and scripts are those of commit 88ced4f; only the README differs). The whole
+sign-off run of the A0 top was then started on it, beside the B0 ECO, the project's
+checks and the clock insertion table in its first hour and sign-off's B0 checks run
+alone later. It did not end: the kernel stopped it for want of memory 3 h 33 min in,
+when the slice's own sign-off run had been started beside its last checks (below).
+Thread counts are those of CI: 4 for the slice's flow and the ECOs, 8 for the top's
+flow.
+
+What was run
+------------
+
+Times are UTC on 2026-12-27.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Start
+     - Minutes
+     - Result
+   * - ``make slice-place slice-route slice-b0``
+     - 00:43
+     - 5
+     - exit 0
+   * - ``make top-place``
+     - 00:49
+     - 4
+     - exit 0
+   * - ``make top-route`` (base flow, then the post-route ECO with its three extraction rounds)
+     - 00:53
+     - 27
+     - exit 0
+   * - ``make top-b0``
+     - 01:20
+     - 42
+     - exit 0
+   * - ``make top-route-check top-b0-route-check``
+     - 01:21, 02:03
+     - 1
+     - both pass (below)
+   * - ``make floorplan-check own-checks``, then ``make own-checks-b0``
+     - 02:03
+     - 9
+     - exit 0; every check passes, flat_timing_kanawha_agg listed
+   * - ``make clock-insertion`` (on the tops' OpenROAD extraction)
+     - 02:18
+     - 3
+     - exit 0; ``doc/clock_insertion.rst`` written
+   * - ``signoff run signoff/kanawha_agg.toml -j 10 --record``
+     - 01:25
+     - 213
+     - no verdict: killed by the kernel's out-of-memory killer at 04:58 (exit 137; the
+       kernel's log: ``Out of memory: Killed process 15798 (python3) ...
+       anon-rss:17770448kB``)
+   * - ``signoff run signoff/kanawha_agg_b0.toml -j 2 --only
+       parasitics,slack,corners,electrical,goals,power,ir``
+     - 03:25
+     - 83
+     - SIGNOFF FAIL of a partial run: 4 checks passed; power, ir and goals could not be
+       judged (below)
+   * - ``make clock-nets-kanawha_agg`` on the A0 run's extraction
+     - 04:37
+     - 2
+     - exit 0: 4,134 clock nets (8 unloaded), 62,639 pins, 0 over 50 ps, worst 44.00 ps
+   * - ``signoff run signoff/agg_slice.toml -j 10``
+     - 04:49
+     - 28
+     - SIGNOFF PASS agg_slice: 29 passed; not applicable: frozen, antenna, rebuilt,
+       levels, faults (record: 21 of 21 figures within 2% of ``runs/signoff.csv``)
+   * - ``signoff run signoff/kanawha_agg.toml -j 4 --only routing,ir,levels``
+     - 05:01
+     - not ended
+     - had not ended when this record was written
+
+The layouts
+-----------
+
+The slices' final DEFs have the MD5 sums of release 1.1 (:doc:`release-1.1`): A0 slice
+b07697834b776d172084eb858a798533, B0 slice 477955385c9fc7ddfcd71d1822ebcedf. The tops
+were not summed in the build that made B23's record, so they are given here for the next
+rebuild to compare:
+
+==================================  ==================================
+Final DEF                           MD5
+==================================  ==================================
+A0 top, base flow variant           00b14b96a7a2ee03fbf49f8535244b6d
+A0 top, after its post-route ECO    bc2b5c5e48755f7090370da332f11494
+B0 top                              fe30b8b6911e032b0da4ea964bcc8602
+==================================  ==================================
+
+Their logs and reports equal B23's record to the last digit: the post-route ECO's 24
+pads, 2 ends left short for want of setup, 0 router markers and final report on
+OpenROAD's extraction (setup +3.89 ps, hold +1.96 ps); the B0 ECO's 929 cells added and
+30 moved of 203,968, 0 router markers and final report (setup +4.26 ps, hold +2.23 ps
+with 10 ps). The layout picture of B23's record (``runs/images/top-a0-port-budgets.png``)
+stands for this layout.
+
+Route checks (``make top-route-check top-b0-route-check``)::
+
+    pass  routed_drc_kanawha_agg: 0 router DRC errors
+    pass  routed_setup_kanawha_agg: setup WNS 3.89 ps
+    pass  routed_hold_kanawha_agg: hold WNS 1.96 ps
+    pass  routed_drc_kanawha_agg_b0: 0 router DRC errors
+    pass  routed_setup_kanawha_agg_b0: setup WNS 4.26 ps
+    pass  routed_hold_kanawha_agg_b0: hold WNS 2.23 ps
+
+``make own-checks`` and ``make own-checks-b0`` passed their cell mix, scan flush, reset
+and slice budget checks; own-checks listed flat_timing_kanawha_agg (the B0 hold derived
+from the A0 hierarchy, -3.2 ps with 10 ps, as in B23's record) and own-checks-b0's flat
+timing of the B0 hierarchy passed.
+
+Sign-off of the A0 top
+----------------------
+
+The run's checks in the order they ended (``build/logs/signoff-kanawha_agg.log`` of the
+working build)::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 66 s
+    PASS  design       14 of 14 items passed, 73 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    6 of 6 items passed, 186 s
+    PASS  equiv        6 of 6 items passed, 512 s
+    PASS  bench        16 of 16 items passed, 520 s
+    PASS  coverage     3 of 3 items passed, 532 s
+    PASS  placement    4 of 4 items passed, 550 s
+    PASS  rtl          6 of 6 items passed, 969 s
+    PASS  crossings    6 of 6 items passed, 2271 s
+    PASS  grid         7 of 7 items passed, 2397 s
+    PASS  mutants      2 of 2 items passed, 2867 s
+    PASS  gatesim      24 of 24 items passed, 3223 s
+    PASS  electrical   13 of 13 items passed, 4154 s
+    PASS  parasitics   3 of 3 items passed, 4160 s
+    PASS  corners      11 of 11 items passed, 4174 s
+    PASS  slack        36 of 36 items passed, 4177 s
+    PASS  macros       11 of 11 items passed, 4241 s
+    PASS  power        4 of 4 items passed, 4620 s
+    PASS  drc          3 of 3 items passed, 6424 s
+    PASS  exceptions   3 of 3 items passed, 10953 s
+    PASS  clocks       16 of 16 items passed, 10961 s
+    PASS  sdc          23 of 23 items passed, 11002 s
+    PASS  constrained  19 of 19 items passed, 12114 s
+    PASS  lvs          7 of 7 items passed, 12423 s
+
+Routing, ir, levels, goals and record had not ended. Worst setup, at SS in the
+functional mode, +3.9 ps from resp0_ready to g_response[0].u_buffer.response_data[325];
+worst hold, at FF in both modes, +1.6 ps from req2_data[308] to
+g_ingress[2].u_queue.input_valid (the ECO's final report: +3.89 and +1.96 ps). Constrained
+and lvs passed on B23 for the first time. The timing audit of the port budgets (the SS
+sessions of both modes, one thread each) ran from 02:36 to about 04:25, and the checks
+exceptions, clocks, sdc and constrained waited for it; the ir check's VDD session ended
+and its VSS session and the routing check's last tile were running when the run was
+stopped.
+
+The levels check wants the slice's own whole run in the same build folder
+(``build/signoff/agg_slice``), which this build did not have until the slice's run was
+started at 04:49; had the top's run ended first, levels would have failed. ``make
+signoff`` runs the slices' sign-off before the tops', and a whole run of the top by hand
+has to follow them too.
+
+Sign-off's routing, ir and levels checks were then run alone on the same build, 4 jobs,
+from 05:01 (``--out build/signoff/kanawha_agg.tail``), once the slice's run had started;
+they had not ended when this record was written.
+
+Sign-off's B0 checks on B0-B23
+------------------------------
+
+The B0 top's checks run alone, at 2 jobs, beside the A0 top's run
+(``--out build/signoff/kanawha_agg_b0.only``)::
+
+    ERROR power        0 of 1 items passed, 4493 s
+            error run: macro.report: there is no file build/signoff/agg_slice_b0/report.json
+    ERROR ir           0 of 1 items passed, 4493 s
+            error run: macro.report: there is no file build/signoff/agg_slice_b0/report.json
+    PASS  electrical   13 of 13 items passed, 4516 s
+    PASS  parasitics   3 of 3 items passed, 4528 s
+    PASS  corners      11 of 11 items passed, 4540 s
+    PASS  slack        36 of 36 items passed, 4541 s
+    ERROR goals        0 of 3 items passed, 0 s
+    figures: period_ns=0.851 setup_slack_ns=0.004633 hold_slack_ns=0.002375
+
+Slack +4.6 ps of setup and +2.4 ps of hold with 10 ps, the same as the functional-mode
+reports of the earlier B0 checks. Power and ir take the B0 slice's power from its own
+whole sign-off run in the same build folder, which this build does not have (the B0
+slice's SIGNOFF PASS stands from earlier builds of the same layout); goals had none of the
+figures of the checks left out (bench, frozen). A first start of these checks, at 3
+jobs, was stopped by hand at 03:25 when free memory fell to 7 GB during the A0 run's
+DRC.
+
+Memory
+------
+
+The A0 top's run held 16 to 18 GB in its main process, 4 to 5 GB in each timer session,
+and 9 to 12 GB in the routing check's last tile. Beside it the B0 ECO (4 GB) and the
+project's checks ran in its first hour, when the least free memory logged was 6 GB.
+The B0 checks' processes ran with the kernel's out-of-memory score raised, so that a
+shortage would stop them first; lowering the A0 run's score was refused, which was not
+seen at the time. When the slice's sign-off run (10 jobs: compiles of 5 to 7 GB) was
+started beside the A0 run's routing tile and ir session, free memory fell to 1 GB twice
+in four minutes and the kernel stopped the A0 run's main process, the largest. The
+top's whole run needs the machine to itself from its DRC onwards.

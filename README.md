@@ -28,28 +28,33 @@ latency. The top was laid out again on it (run B22, `runs/top-a0-credits.rst`); 
 (`runs/top-a0-port-budgets.rst`) keeps B22's routed base and runs the post-route ECO
 again with sign-off's port budgets, a buffer on each port that repair left meeting logic,
 and rounds of extraction and hold pads; the B0 ECO runs on B23. The slices' layouts are
-those of release 1.1, with the same final DEFs. On the working build of commit 84e4f54
-(A0 top) and of commit 2fbb37d (B0 top), not one clean-checkout run of `make signoff`:
+those of release 1.1, with the same final DEFs. Every level was built again from commit
+33b9cd8 on a new machine, into an empty build folder, with the same ECO logs and final
+reports as B23's record (`runs/top-b23-signoff.rst`); the figures below are from that
+build, not from one run of `make signoff`:
 
 - SIGNOFF PASS on both slices (`agg_slice`, 28 checks passed, and `agg_slice_b0`, 29),
   from the earlier runs on the same slice layouts and the RTL of commit 87365c7, with the
   clock net check passing on each extraction (0 of 7,307 pins over 50 ps).
-- A0 top (`kanawha_agg`, run B23): no verdict yet. Its whole run (`-j 8`, started at
-  17:39 on the working build of commit 84e4f54) had not ended when this was written,
-  4 h 25 min in. Every check that had ended passed: lock, design, size, structure,
-  placement, equiv, grid, coverage, bench, rtl, crossings, gatesim, mutants, electrical
-  (13 of 13 items, port buffers included), parasitics, slack (36 of 36: setup +3.9 ps at
-  SS, hold +1.6 ps at FF), corners, power, drc, macros, exceptions, clocks, sdc and ir
-  (2 of 2; worst rail 1.70%). Routing, constrained, levels, goals and record had given
-  no verdict. The two checks that failed on run B22 pass on B23.
-- B0 top (`kanawha_agg_b0`, B0-B23): no whole sign-off run. Runs of the whole command go
-  one at a time at the top and take over two hours, and the A0 top's ran first. Its checks run alone
-  (`--only frozen,placement,parasitics,slack,corners,electrical,goals`, `-j 2`, beside
-  the A0 top's run) had not ended when this was written: frozen (6 of 6 items) and
-  placement (4 of 4) passed, and the timer's reports of the functional mode, written at
-  SS, TT and FF, read setup +4.6 ps at SS and hold +2.4 ps at FF with 10 ps; slack,
-  electrical and goals had given no verdict. Two earlier tries were stopped to keep the
-  A0 top's run within the machine's memory.
+  On the rebuild, `agg_slice` gave SIGNOFF PASS again (29 checks passed, its figures
+  within 2% of `runs/signoff.csv`).
+- A0 top (`kanawha_agg`, run B23): no verdict. Its whole run (`-j 10`, from 01:25 UTC on
+  2026-12-27) was stopped by the kernel's out-of-memory killer 3 h 33 min in, when the
+  slice's own sign-off run had been started beside its last checks. Every check that had
+  ended passed: lock, size, design, structure, equiv, bench, coverage, placement, rtl,
+  crossings, grid, mutants, gatesim, electrical, parasitics, corners, slack (36 of 36:
+  setup +3.9 ps at SS, hold +1.6 ps at FF), macros, power, drc, exceptions, clocks, sdc,
+  constrained and lvs; routing, ir, levels, goals and record had not ended. Sign-off's
+  routing, ir and levels checks, then run alone on the same build (`--only`), had not
+  ended when this was written. The clock net check on that run's extraction passed (0 of
+  62,639 pins over 50 ps, worst 44.0 ps).
+- B0 top (`kanawha_agg_b0`, B0-B23): no whole sign-off run; a whole run of the top takes
+  over three and a half hours, nearly two of them in the timing audit of the port
+  budgets. Its checks run alone (`--only`, `-j 2`): parasitics, corners, electrical and
+  slack passed (setup +4.6 ps at SS, hold +2.4 ps at FF with 10 ps); power and ir cannot
+  run without the B0 slice's own whole run in the same build folder, which this build
+  does not have, and goals lacked the figures of the checks left out. Frozen and
+  placement passed in the earlier build's checks run alone.
 
 Release 1.1 is commit 47cfd58, the last release: from a clean checkout of it, one run of
 `make signoff` gave SIGNOFF PASS on all four configurations, the clock net check passed on
@@ -78,17 +83,24 @@ still builds from its commit. Against release 1.1 the commits since change:
   response timing, round length, ring reset frames and defaults, infinite products and
   B0 margins, the interface's status wait after a core reset, and the review rows F1, F4,
   L4 and L7.
+- The clock insertion table (`doc/clock_insertion.rst`), timed on B23 and its B0 ECO:
+  the tops are read on OpenROAD's extraction, as sign-off extracts, and each end of a
+  port window is a signed offset (a window that missed the mean arrival printed as
+  "+-9.6"). On that extraction every window of both tops holds the mean arrival.
 - The CI script, which fails at once where the build folder's disk has under 30 GB free,
   and `test=collide`, whose random collision rounds now move the sums and which fails
   unless at least 40 of their updates do.
 
 Open:
 
-- The A0 top's whole sign-off run on B23 had not ended (above): five checks had given no
-  verdict, so the A0 top is not signed off yet.
-- The B0 top (B0-B23) has no whole sign-off run. Its route check, proof against the RTL,
-  flat timing, clock net check and the project's B0 checks pass, and of sign-off's checks
-  run alone frozen and placement passed (above).
+- Neither top is signed off. The A0 top's whole run must be made again to a verdict, after
+  the slices' own runs in the same build folder (its levels check reads them) and with
+  the machine to itself from its DRC onwards; then the B0 top's, after the B0 slice's.
+  The top's run takes over three and a half hours, so both do not fit in one working
+  session beside a rebuild.
+- The B0 top (B0-B23) has no whole sign-off run. Its route check, flat timing, clock net
+  check and the project's B0 checks pass, and of sign-off's checks run alone frozen,
+  placement, parasitics, corners, electrical and slack passed (above).
 - `make own-checks` on the A0 top lists one miss (`signoff/pending`,
   flat_timing_kanawha_agg): the B0 hold that it derives from the A0 hierarchy of B23
   reads -3.2 ps at g_ingress[2].u_queue.input_valid, from req2_data[308]. The B0 ECO pads
@@ -103,14 +115,10 @@ Open:
   read setup +4.7 ps on the estimates and round 2's extraction -44.3 ps. Later
   extraction rounds and the final report judge the result, and the last round's repairs
   only the final report and the project's checks.
-- `doc/clock_insertion.rst` gives the clock insertion delays of run B22 and its B0 ECO.
-  The post-route and B0 ECOs of B23 leave the clock trees as they were, but the table was
-  not timed again on B23.
-- The figures above are from the working build, not from one clean-checkout run of `make
-  signoff`, and the CI of this commit has not been run here; its layout half rebuilds
-  B22's base, B23's post-route ECO and the B0 ECO from the committed scripts.
+- The figures above are from a rebuild of every level from commit 33b9cd8 in an empty
+  build folder, step by step, not from one run of `make signoff`.
 - `signoff/pending` holds the tool row of release 1.0: sign-off's B0 configurations
-  cannot hold the SDC to B0's margins. Tried a sixth time with this sign-off version
+  cannot hold the SDC to B0's margins. Tried a seventh time with this sign-off version
   (1.6d); `make flat-timing-b0` and the B0 ECOs' own count of data pins over 75 ps stand
   in.
 - The collision-round check of `test=collide` holds for the bench's fixed seed. At
@@ -128,19 +136,23 @@ Each figure names the run that made it. S4 is the fourth-pass slice (commit 2958
 the commits before it), B22 the top run of `runs/top-a0-credits.rst` (commit c6d3cd8) and
 B23 B22's routed base with the post-route ECO of commit 84e4f54
 (`runs/top-a0-port-budgets.rst`); B0-S4 and B0-B23 are the B0 ECOs of S4 and B23 (B0-B23
-from commit 2fbb37d). Sign-off figures (SO) are from this build's sign-off runs: the A0
-top's on the working build of commit 84e4f54, the slices' on that of commit 8a42024,
-whose RTL, bench, constraints and slice layouts are those of 84e4f54. Sign-off figures of
-the B0 top come from its checks run alone (SO, `--only`). Flat timing, clock net and other
-check figures are from the project's make targets on the same layouts. The slices'
-figures equal those of release 1.1, whose layouts they share (`runs/release-1.1.rst`).
+from commit 2fbb37d). Every level was rebuilt from commit 33b9cd8 with the same results
+(`runs/top-b23-signoff.rst`). Sign-off figures (SO) of the A0 top are from its whole run
+on that rebuild, which did not end, but for the static IR drop, from the earlier whole
+run on the working build of commit 84e4f54 (`runs/top-a0-port-budgets.rst`), which did
+not end either. Sign-off figures of the B0 top come from its checks run alone on the
+rebuild (SO, `--only`). The slices' are from the runs on the working build of commit
+8a42024, whose RTL, bench, constraints and slice layouts are those of 84e4f54. Flat
+timing, clock net and other check figures are from the project's make targets on the
+rebuild. The slices' figures equal those of release 1.1, whose layouts they share
+(`runs/release-1.1.rst`).
 
 | Target | Specification | A0 slice | A0 top | B0 slice | B0 top |
 |---|---|---|---|---|---|
-| core clock, setup at SS | 851 ps | +8.5 ps (S4, SO sign-off) | +3.9 ps (B23, SO sign-off, resp0_ready to g_response[0].u_buffer.response_data[325]) | +9.0 ps (B0-S4, SO sign-off) | +4.26 ps (B0-B23, the ECO's final report on OpenROAD's extraction) |
-| hold at FF | 5 ps uncertainty (A0), 10 ps (B0) | +12.2 ps (S4, SO sign-off) | +1.6 ps (B23, SO sign-off, g_ingress[2].u_queue.input_valid from req2_data[308]) | +7.2 ps with 10 ps (B0-S4, SO sign-off) | +2.23 ps with 10 ps (B0-B23, the ECO's final report) |
+| core clock, setup at SS | 851 ps | +8.5 ps (S4, SO sign-off) | +3.9 ps (B23, SO sign-off, resp0_ready to g_response[0].u_buffer.response_data[325]) | +9.0 ps (B0-S4, SO sign-off) | +4.6 ps (B0-B23, SO, checks run alone; the ECO's final report on OpenROAD's extraction +4.26 ps) |
+| hold at FF | 5 ps uncertainty (A0), 10 ps (B0) | +12.2 ps (S4, SO sign-off) | +1.6 ps (B23, SO sign-off, g_ingress[2].u_queue.input_valid from req2_data[308]) | +7.2 ps with 10 ps (B0-S4, SO sign-off) | +2.4 ps with 10 ps (B0-B23, SO, checks run alone; the ECO's final report +2.23 ps) |
 | data transition | 100 ps (A0), 75 ps (B0) | sign-off's electrical check passed (S4, SO) | sign-off's electrical check passed, port buffers included (B23, SO) | 0 pins over 75 ps (B0-S4, SO sign-off) | 0 pins over 75 ps (B0-B23, OpenROAD's extraction of the final layout, timed at SS) |
-| clock net transition, every pin at SS | 50 ps | 0 of 7,307 pins over, worst 45.0 ps (S4, SO, `make clock-nets-agg_slice` on sign-off's extraction) | not read: the check runs on sign-off's extraction, whose run had not ended (B23) | 0 of 7,307 pins over, worst 45.0 ps (B0-S4, SO, sign-off's extraction) | 0 of 62,639 pins over, worst 44.0 ps (B0-B23, `make clock-nets-kanawha_agg_b0` on OpenROAD's extraction of the final layout) |
+| clock net transition, every pin at SS | 50 ps | 0 of 7,307 pins over, worst 45.0 ps (S4, SO, `make clock-nets-agg_slice` on sign-off's extraction) | 0 of 62,639 pins over, worst 44.0 ps (B23, `make clock-nets-kanawha_agg` on sign-off's extraction) | 0 of 7,307 pins over, worst 45.0 ps (B0-S4, SO, sign-off's extraction) | 0 of 62,639 pins over, worst 44.0 ps (B0-B23, `make clock-nets-kanawha_agg_b0` on OpenROAD's extraction of the final layout) |
 | slice budget, budget less worst top part | at least 0 in every group | | at least 134.4 ps (B23, `make slice-budget`) | | at least 134.3 ps (B0-B23) |
 | core-domain skew | 120 ps across the hierarchy | | 79.6 ps at SS, 45.6 ps at FF (B23, flat timing) | | 79.6 ps at SS, 45.6 ps at FF (B0-B23, flat timing) |
 | flat timing across the hierarchy | setup and hold at least 0 | | setup +3.9 ps at SS, hold +1.8 ps at FF with 5 ps; B0's hold derived from it -3.2 ps, listed (B23, `make flat-timing` on OpenROAD's extraction of the top) | | setup +4.5 ps at SS, hold +2.0 ps at FF with 10 ps (B0-B23, `make flat-timing-b0`, OpenROAD's extraction of the top) |
@@ -149,7 +161,7 @@ figures equal those of release 1.1, whose layouts they share (`runs/release-1.1.
 | slice utilization | 62% | 62.32% of a 28,535 um2 die (S4, floorplan check) | | 62.33% (B0-S4) | |
 | channels | at most 12 um, plain | | 11.52 um, blocked to cells and signals | | |
 | top aspect ratio | about 1.2:1 | | 524.088 x 442.16 um, 1.185:1 | | |
-| static IR drop | 0.6% slice, 2.4% top | 0.329% worst rail (S4, SO sign-off) | 1.70% worst rail, VSS, with each rail's bumps 30 um apart as the integration notes give (B23, SO sign-off's ir check; VDD 1.23%) | 0.329% worst rail (B0-S4, SO sign-off) | not run (B0-B23) |
+| static IR drop | 0.6% slice, 2.4% top | 0.329% worst rail (S4, SO sign-off) | 1.70% worst rail, VSS, with each rail's bumps 30 um apart as the integration notes give (B23, SO sign-off's ir check of the earlier run; VDD 1.23%) | 0.329% worst rail (B0-S4, SO sign-off) | not judged: sign-off's ir check takes the B0 slice's power from that slice's own run in the same build folder, which the rebuild does not have (B0-B23) |
 | ECO cells added / moved | at most 3% / 2% of the routed A0 cells | | | 29 / 0 of 48,537 (B0-S4) | 929 / 30 of 203,968 (B0-B23) |
 | throughput | 75 G elements/s | 75.206 (bench, `FIGURE peak_gelem_per_s`, SO sign-off of the slice) | | | |
 | pull latency and rate | 16 cycles; one pull a cycle on a port that only pulls | 15 cycles, 1 pull a cycle on a port that pulls every cycle (bench, `test=pull_stream` and `test=pulls`, SO sign-off) | | | |
