@@ -72,6 +72,11 @@ Times are UTC on 2026-12-27.
      - 28
      - SIGNOFF PASS agg_slice: 29 passed; not applicable: frozen, antenna, rebuilt,
        levels, faults (record: 21 of 21 figures within 2% of ``runs/signoff.csv``)
+   * - ``signoff run signoff/agg_slice_b0.toml -j 8``
+     - 05:21
+     - 37
+     - SIGNOFF PASS agg_slice_b0: 30 passed; not applicable: antenna, rebuilt, levels,
+       faults (record: 21 of 21 figures within 2%)
    * - ``signoff run signoff/kanawha_agg.toml -j 4 --only routing,ir,levels``
      - 05:01
      - not ended
@@ -188,8 +193,8 @@ The B0 top's checks run alone, at 2 jobs, beside the A0 top's run
 
 Slack +4.6 ps of setup and +2.4 ps of hold with 10 ps, the same as the functional-mode
 reports of the earlier B0 checks. Power and ir take the B0 slice's power from its own
-whole sign-off run in the same build folder, which this build does not have (the B0
-slice's SIGNOFF PASS stands from earlier builds of the same layout); goals had none of the
+whole sign-off run in the same build folder, which this build did not have until 05:57, after these checks (the B0 slice's run on
+the rebuild then gave SIGNOFF PASS); goals had none of the
 figures of the checks left out (bench, frozen). A first start of these checks, at 3
 jobs, was stopped by hand at 03:25 when free memory fell to 7 GB during the A0 run's
 DRC.

@@ -36,8 +36,8 @@ build, not from one run of `make signoff`:
 - SIGNOFF PASS on both slices (`agg_slice`, 28 checks passed, and `agg_slice_b0`, 29),
   from the earlier runs on the same slice layouts and the RTL of commit 87365c7, with the
   clock net check passing on each extraction (0 of 7,307 pins over 50 ps).
-  On the rebuild, `agg_slice` gave SIGNOFF PASS again (29 checks passed, its figures
-  within 2% of `runs/signoff.csv`).
+  On the rebuild both gave SIGNOFF PASS again (`agg_slice` 29 checks passed,
+  `agg_slice_b0` 30, the figures of each within 2% of `runs/signoff.csv`).
 - A0 top (`kanawha_agg`, run B23): no verdict. Its whole run (`-j 10`, from 01:25 UTC on
   2026-12-27) was stopped by the kernel's out-of-memory killer 3 h 33 min in, when the
   slice's own sign-off run had been started beside its last checks. Every check that had
@@ -53,7 +53,7 @@ build, not from one run of `make signoff`:
   budgets. Its checks run alone (`--only`, `-j 2`): parasitics, corners, electrical and
   slack passed (setup +4.6 ps at SS, hold +2.4 ps at FF with 10 ps); power and ir cannot
   run without the B0 slice's own whole run in the same build folder, which this build
-  does not have, and goals lacked the figures of the checks left out. Frozen and
+  did not have until its end, and goals lacked the figures of the checks left out. Frozen and
   placement passed in the earlier build's checks run alone.
 
 Release 1.1 is commit 47cfd58, the last release: from a clean checkout of it, one run of
@@ -161,7 +161,7 @@ rebuild. The slices' figures equal those of release 1.1, whose layouts they shar
 | slice utilization | 62% | 62.32% of a 28,535 um2 die (S4, floorplan check) | | 62.33% (B0-S4) | |
 | channels | at most 12 um, plain | | 11.52 um, blocked to cells and signals | | |
 | top aspect ratio | about 1.2:1 | | 524.088 x 442.16 um, 1.185:1 | | |
-| static IR drop | 0.6% slice, 2.4% top | 0.329% worst rail (S4, SO sign-off) | 1.70% worst rail, VSS, with each rail's bumps 30 um apart as the integration notes give (B23, SO sign-off's ir check of the earlier run; VDD 1.23%) | 0.329% worst rail (B0-S4, SO sign-off) | not judged: sign-off's ir check takes the B0 slice's power from that slice's own run in the same build folder, which the rebuild does not have (B0-B23) |
+| static IR drop | 0.6% slice, 2.4% top | 0.329% worst rail (S4, SO sign-off) | 1.70% worst rail, VSS, with each rail's bumps 30 um apart as the integration notes give (B23, SO sign-off's ir check of the earlier run; VDD 1.23%) | 0.329% worst rail (B0-S4, SO sign-off) | not judged: sign-off's ir check takes the B0 slice's power from that slice's own run in the same build folder, which the rebuild had only at its end (B0-B23) |
 | ECO cells added / moved | at most 3% / 2% of the routed A0 cells | | | 29 / 0 of 48,537 (B0-S4) | 929 / 30 of 203,968 (B0-B23) |
 | throughput | 75 G elements/s | 75.206 (bench, `FIGURE peak_gelem_per_s`, SO sign-off of the slice) | | | |
 | pull latency and rate | 16 cycles; one pull a cycle on a port that only pulls | 15 cycles, 1 pull a cycle on a port that pulls every cycle (bench, `test=pull_stream` and `test=pulls`, SO sign-off) | | | |
