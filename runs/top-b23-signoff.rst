@@ -193,9 +193,9 @@ The B0 top's checks run alone, at 2 jobs, beside the A0 top's run
 
 Slack +4.6 ps of setup and +2.4 ps of hold with 10 ps, the same as the functional-mode
 reports of the earlier B0 checks. Power and ir take the B0 slice's power from its own
-whole sign-off run in the same build folder, which this build did not have until 05:57, after these checks (the B0 slice's run on
-the rebuild then gave SIGNOFF PASS); goals had none of the
-figures of the checks left out (bench, frozen). A first start of these checks, at 3
+whole sign-off run in the same build folder, which this build did not have until 05:57,
+after these checks (the B0 slice's run on the rebuild then gave SIGNOFF PASS); goals had
+none of the figures of the checks left out (bench, frozen). A first start of these checks, at 3
 jobs, was stopped by hand at 03:25 when free memory fell to 7 GB during the A0 run's
 DRC.
 

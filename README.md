@@ -51,9 +51,9 @@ build, not from one run of `make signoff`:
 - B0 top (`kanawha_agg_b0`, B0-B23): no whole sign-off run; a whole run of the top takes
   over three and a half hours, nearly two of them in the timing audit of the port
   budgets. Its checks run alone (`--only`, `-j 2`): parasitics, corners, electrical and
-  slack passed (setup +4.6 ps at SS, hold +2.4 ps at FF with 10 ps); power and ir cannot
-  run without the B0 slice's own whole run in the same build folder, which this build
-  did not have until its end, and goals lacked the figures of the checks left out. Frozen and
+  slack passed (setup +4.6 ps at SS, hold +2.4 ps at FF with 10 ps); power and ir could
+  not run without the B0 slice's own whole run in the same build folder, which was made
+  only after them, and goals lacked the figures of the checks left out. Frozen and
   placement passed in the earlier build's checks run alone.
 
 Release 1.1 is commit 47cfd58, the last release: from a clean checkout of it, one run of
