@@ -80,7 +80,8 @@ Times are UTC on 2026-12-27.
    * - ``signoff run signoff/kanawha_agg.toml -j 4 --only routing,ir,levels``
      - 05:01
      - not ended
-     - had not ended when this record was written
+     - routing passed (6 of 6 items, 4,092 s); ir and levels had not ended when this
+       record was written
 
 The layouts
 -----------
@@ -172,7 +173,8 @@ has to follow them too.
 
 Sign-off's routing, ir and levels checks were then run alone on the same build, 4 jobs,
 from 05:01 (``--out build/signoff/kanawha_agg.tail``), once the slice's run had started;
-they had not ended when this record was written.
+routing passed (6 of 6 items, 4,092 s), and ir and levels had not ended when this
+record was written.
 
 Sign-off's B0 checks on B0-B23
 ------------------------------

@@ -45,8 +45,8 @@ build, not from one run of `make signoff`:
   crossings, grid, mutants, gatesim, electrical, parasitics, corners, slack (36 of 36:
   setup +3.9 ps at SS, hold +1.6 ps at FF), macros, power, drc, exceptions, clocks, sdc,
   constrained and lvs; routing, ir, levels, goals and record had not ended. Sign-off's
-  routing, ir and levels checks, then run alone on the same build (`--only`), had not
-  ended when this was written. The clock net check on that run's extraction passed (0 of
+  routing, ir and levels checks, then run alone on the same build (`--only`): routing
+  passed (6 of 6 items); ir and levels had not ended when this was written. The clock net check on that run's extraction passed (0 of
   62,639 pins over 50 ps, worst 44.0 ps).
 - B0 top (`kanawha_agg_b0`, B0-B23): no whole sign-off run; a whole run of the top takes
   over three and a half hours, nearly two of them in the timing audit of the port
