@@ -385,7 +385,7 @@ slice abstract, are estimates too.
      - 2fbb37d
    * - :doc:`top-b23-signoff` (B23 rebuilt)
      - kanawha_agg
-     - GDS after the ECO, rebuilt from an empty build folder; sign-off run stopped by the kernel's memory limit at 3 h 33 min, every ended check passed (constrained and lvs among them)
+     - GDS after the ECO, rebuilt from an empty build folder; SIGNOFF PASS (29 checks, whole run of 4 h 06 min, after a first run stopped by the kernel's memory limit)
      - +3.9 (sign-off), +3.89 (OpenROAD's extraction)
      - 0
      - +1.6 at FF (sign-off), +1.96 (OpenROAD's extraction)

@@ -37,25 +37,25 @@ agg_slice_b0,setup_slack_ns,0.008982
 agg_slice_b0,synth_cells,29337
 agg_slice_b0,timed_endpoints,38400
 agg_slice_b0,wire_length_um,422729
-kanawha_agg,bench_cycles,4354
+kanawha_agg,bench_cycles,4319
 kanawha_agg,bench_peak_gelem_per_s,75.206
 kanawha_agg,bench_pull_latency_cycles,15
-kanawha_agg,bench_pull_rate_per_cycle,0.9375
+kanawha_agg,bench_pull_rate_per_cycle,1
 kanawha_agg,bench_steady_end_ns,2335.1
 kanawha_agg,bench_steady_start_ns,462.9
-kanawha_agg,cell_area_um2,34538.3
+kanawha_agg,cell_area_um2,35932.2
 kanawha_agg,core_area_um2,229552
 kanawha_agg,die_area_um2,231731
-kanawha_agg,excepted_endpoints,104734
+kanawha_agg,excepted_endpoints,110006
 kanawha_agg,exceptions,11
-kanawha_agg,hold_slack_ns,0.010364
+kanawha_agg,hold_slack_ns,0.001646
 kanawha_agg,max_delays_ns,10.851
 kanawha_agg,period_ns,0.851
-kanawha_agg,power_mw,731.616
-kanawha_agg,setup_slack_ns,0.008136
-kanawha_agg,synth_cells,101104
-kanawha_agg,timed_endpoints,269901
-kanawha_agg,wire_length_um,2.86364e+06
+kanawha_agg,power_mw,734.162
+kanawha_agg,setup_slack_ns,0.003906
+kanawha_agg,synth_cells,103227
+kanawha_agg,timed_endpoints,283073
+kanawha_agg,wire_length_um,2.94141e+06
 kanawha_agg_b0,bench_cycles,4354
 kanawha_agg_b0,bench_peak_gelem_per_s,75.206
 kanawha_agg_b0,bench_pull_latency_cycles,15

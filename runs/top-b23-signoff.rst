@@ -8,6 +8,8 @@ sign-off run of the A0 top was then started on it, beside the B0 ECO, the projec
 checks and the clock insertion table in its first hour and sign-off's B0 checks run
 alone later. It did not end: the kernel stopped it for want of memory 3 h 33 min in,
 when the slice's own sign-off run had been started beside its last checks (below).
+A second whole run on the same build, with the machine to itself, gave SIGNOFF PASS
+(below).
 Thread counts are those of CI: 4 for the slice's flow and the ECOs, 8 for the top's
 flow.
 
@@ -173,8 +175,81 @@ has to follow them too.
 
 Sign-off's routing, ir and levels checks were then run alone on the same build, 4 jobs,
 from 05:01 (``--out build/signoff/kanawha_agg.tail``), once the slice's run had started;
-routing passed (6 of 6 items, 4,092 s), and ir and levels had not ended when this
-record was written.
+routing passed (6 of 6 items, 4,092 s); ir and levels had not ended when that session
+ended, which stopped them. The whole run below judged all three.
+
+Whole run of the A0 top to its verdict
+--------------------------------------
+
+On the same build, in the next session, with both slices' own whole runs in the build
+folder and nothing else running beside it, the A0 top's whole run was started again from
+a checkout of commit b4abb15 (whose sources, constraints and layout scripts are those of
+commit 33b9cd8; it changes the clock insertion table's scripts, the hand-off views'
+parasitics setting, the pending list's wording and documents): ``signoff run signoff/kanawha_agg.toml -j 10
+--record``, from 08:27 UTC on 2026-12-27. It gave SIGNOFF PASS in 4 h 05 min 30 s::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 64 s
+    PASS  design       14 of 14 items passed, 73 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    6 of 6 items passed, 211 s
+    PASS  equiv        6 of 6 items passed, 596 s
+    PASS  bench        16 of 16 items passed, 613 s
+    PASS  coverage     3 of 3 items passed, 614 s
+    PASS  rtl          6 of 6 items passed, 627 s
+    PASS  grid         7 of 7 items passed, 960 s
+    PASS  mutants      2 of 2 items passed, 2186 s
+    PASS  placement    4 of 4 items passed, 3040 s
+    PASS  gatesim      24 of 24 items passed, 3382 s
+    PASS  macros       11 of 11 items passed, 3563 s
+    PASS  crossings    6 of 6 items passed, 3565 s
+    PASS  power        4 of 4 items passed, 3970 s
+    PASS  electrical   13 of 13 items passed, 5466 s
+    PASS  parasitics   3 of 3 items passed, 5471 s
+    PASS  corners      11 of 11 items passed, 5488 s
+    PASS  slack        36 of 36 items passed, 5490 s
+    PASS  ir           2 of 2 items passed, 6020 s
+    PASS  drc          3 of 3 items passed, 6600 s
+    PASS  exceptions   3 of 3 items passed, 12530 s
+    PASS  clocks       16 of 16 items passed, 12536 s
+    PASS  sdc          23 of 23 items passed, 12561 s
+    PASS  constrained  19 of 19 items passed, 13562 s
+    PASS  lvs          7 of 7 items passed, 13980 s
+    PASS  routing      6 of 6 items passed, 14712 s
+    PASS  levels       1 of 1 items passed, 1 s
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS kanawha_agg: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Figures of this run (``build/signoff/kanawha_agg/report.json``):
+
+- Slack, worst of both modes: setup +3.9 ps at SS (resp0_ready to
+  g_response[0].u_buffer.response_data[325]), +124.8 ps at TT, +190.5 ps at FF; hold
+  +1.6 ps at FF, +9.2 ps at TT and +23.5 ps at SS, each corner's worst from
+  req2_data[308] to g_ingress[2].u_queue.input_valid. These equal the stopped run's.
+- Static IR drop 1.704% on VSS (11.9 mV at u_slice3) and 1.232% on VDD (8.62 mV at
+  u_slice0), against 2.4%, with each rail's 2,142 bump points as sources.
+- Power 734.2 mW over the 3,675 ns workload, 676.9 mW of it in the macros (each of the
+  four slices at the 161.1 mW of its own run, and the ingress SRAMs).
+- Routing: 0 of 209,490 signal nets open, 0 shorts, 0 rule violations, 2.94 m of wire.
+- DRC: the deck ran 258 rules on 477 of the die's 2,385 windows; the 560,912 markers
+  found lie in 14 rules that stock blocks break too, which sign-off does not judge.
+- Levels: build/signoff/agg_slice/report.json says PASS (219,063 cells over all levels).
+- Bench: 75.206 G elements/s at peak, pull latency 15 cycles, pull rate 1 a cycle.
+
+``--record`` wrote the run's 19 figures to ``runs/signoff.csv`` in place of release
+1.1's A0 top rows. The timing audit of the port budgets ran from about 10:00 to 11:55
+UTC, and exceptions, clocks, sdc and constrained waited for it, as in the stopped run;
+routing ended last. The least free memory in the per-minute log was 12 GB, in the run's
+first hour; GNU time gave the run's largest process a peak resident set of 34.8 GB,
+above the 16 to 18 GB seen at each minute, so that peak was short.
+
+``make clock-nets-kanawha_agg`` on this run's extraction: 4,134 clock nets (8 unloaded),
+0 of 62,639 pins over 50 ps, worst 44.00 ps (clkbuf_0__058476_/A), as on the stopped
+run's.
 
 Sign-off's B0 checks on B0-B23
 ------------------------------
