@@ -38,16 +38,13 @@ build, not from one run of `make signoff`:
   clock net check passing on each extraction (0 of 7,307 pins over 50 ps).
   On the rebuild both gave SIGNOFF PASS again (`agg_slice` 29 checks passed,
   `agg_slice_b0` 30, the figures of each within 2% of `runs/signoff.csv`).
-- A0 top (`kanawha_agg`, run B23): no verdict. Its whole run (`-j 10`, from 01:25 UTC on
-  2026-12-27) was stopped by the kernel's out-of-memory killer 3 h 33 min in, when the
-  slice's own sign-off run had been started beside its last checks. Every check that had
-  ended passed: lock, size, design, structure, equiv, bench, coverage, placement, rtl,
-  crossings, grid, mutants, gatesim, electrical, parasitics, corners, slack (36 of 36:
-  setup +3.9 ps at SS, hold +1.6 ps at FF), macros, power, drc, exceptions, clocks, sdc,
-  constrained and lvs; routing, ir, levels, goals and record had not ended. Sign-off's
-  routing, ir and levels checks, then run alone on the same build (`--only`): routing
-  passed (6 of 6 items); ir and levels had not ended when this was written. The clock net check on that run's extraction passed (0 of
-  62,639 pins over 50 ps, worst 44.0 ps).
+- A0 top (`kanawha_agg`, run B23): SIGNOFF PASS, 29 checks passed, in one whole run
+  (`signoff run signoff/kanawha_agg.toml -j 10 --record`, 4 h 06 min, from a checkout of
+  commit b4abb15 on that build, after both slices' own runs): setup +3.9 ps at SS, hold
+  +1.6 ps at FF, static IR drop 1.70% (VSS), 734.2 mW, 0 routing violations. The clock
+  net check on that run's extraction passed (0 of 62,639 pins over 50 ps, worst
+  44.0 ps). An earlier whole run on the same build was stopped by the kernel's
+  out-of-memory killer, when the slice's own run had been started beside it.
 - B0 top (`kanawha_agg_b0`, B0-B23): no whole sign-off run; a whole run of the top takes
   over three and a half hours, nearly two of them in the timing audit of the port
   budgets. Its checks run alone (`--only`, `-j 2`): parasitics, corners, electrical and
@@ -93,14 +90,12 @@ still builds from its commit. Against release 1.1 the commits since change:
 
 Open:
 
-- Neither top is signed off. The A0 top's whole run must be made again to a verdict, after
-  the slices' own runs in the same build folder (its levels check reads them) and with
-  the machine to itself from its DRC onwards; then the B0 top's, after the B0 slice's.
-  The top's run takes over three and a half hours, so both do not fit in one working
-  session beside a rebuild.
-- The B0 top (B0-B23) has no whole sign-off run. Its route check, flat timing, clock net
-  check and the project's B0 checks pass, and of sign-off's checks run alone frozen,
-  placement, parasitics, corners, electrical and slack passed (above).
+- The B0 top (B0-B23) is not signed off: it has no whole sign-off run. That run needs the
+  B0 slice's own run in the same build folder (its power, ir and levels checks read it)
+  and the machine to itself, as the A0 top's did; a top's whole run takes about four
+  hours, so the two tops' runs do not fit in one working session. Its route check, flat
+  timing, clock net check and the project's B0 checks pass, and of sign-off's checks run
+  alone frozen, placement, parasitics, corners, electrical and slack passed (above).
 - `make own-checks` on the A0 top lists one miss (`signoff/pending`,
   flat_timing_kanawha_agg): the B0 hold that it derives from the A0 hierarchy of B23
   reads -3.2 ps at g_ingress[2].u_queue.input_valid, from req2_data[308]. The B0 ECO pads
@@ -118,7 +113,7 @@ Open:
 - The figures above are from a rebuild of every level from commit 33b9cd8 in an empty
   build folder, step by step, not from one run of `make signoff`.
 - `signoff/pending` holds the tool row of release 1.0: sign-off's B0 configurations
-  cannot hold the SDC to B0's margins. Tried a seventh time with this sign-off version
+  cannot hold the SDC to B0's margins. Tried an eighth time with this sign-off version
   (1.6d); `make flat-timing-b0` and the B0 ECOs' own count of data pins over 75 ps stand
   in.
 - The collision-round check of `test=collide` holds for the bench's fixed seed. At
@@ -138,9 +133,7 @@ B23 B22's routed base with the post-route ECO of commit 84e4f54
 (`runs/top-a0-port-budgets.rst`); B0-S4 and B0-B23 are the B0 ECOs of S4 and B23 (B0-B23
 from commit 2fbb37d). Every level was rebuilt from commit 33b9cd8 with the same results
 (`runs/top-b23-signoff.rst`). Sign-off figures (SO) of the A0 top are from its whole run
-on that rebuild, which did not end, but for the static IR drop, from the earlier whole
-run on the working build of commit 84e4f54 (`runs/top-a0-port-budgets.rst`), which did
-not end either. Sign-off figures of the B0 top come from its checks run alone on the
+on that rebuild, which gave SIGNOFF PASS. Sign-off figures of the B0 top come from its checks run alone on the
 rebuild (SO, `--only`). The slices' are from the runs on the working build of commit
 8a42024, whose RTL, bench, constraints and slice layouts are those of 84e4f54. Flat
 timing, clock net and other check figures are from the project's make targets on the
@@ -161,7 +154,7 @@ rebuild. The slices' figures equal those of release 1.1, whose layouts they shar
 | slice utilization | 62% | 62.32% of a 28,535 um2 die (S4, floorplan check) | | 62.33% (B0-S4) | |
 | channels | at most 12 um, plain | | 11.52 um, blocked to cells and signals | | |
 | top aspect ratio | about 1.2:1 | | 524.088 x 442.16 um, 1.185:1 | | |
-| static IR drop | 0.6% slice, 2.4% top | 0.329% worst rail (S4, SO sign-off) | 1.70% worst rail, VSS, with each rail's bumps 30 um apart as the integration notes give (B23, SO sign-off's ir check of the earlier run; VDD 1.23%) | 0.329% worst rail (B0-S4, SO sign-off) | not judged: sign-off's ir check takes the B0 slice's power from that slice's own run in the same build folder, which the rebuild had only at its end (B0-B23) |
+| static IR drop | 0.6% slice, 2.4% top | 0.329% worst rail (S4, SO sign-off) | 1.70% worst rail, VSS, with each rail's bumps 30 um apart as the integration notes give (B23, SO sign-off; VDD 1.23%) | 0.329% worst rail (B0-S4, SO sign-off) | not judged: sign-off's ir check takes the B0 slice's power from that slice's own run in the same build folder, which the rebuild had only at its end (B0-B23) |
 | ECO cells added / moved | at most 3% / 2% of the routed A0 cells | | | 29 / 0 of 48,537 (B0-S4) | 929 / 30 of 203,968 (B0-B23) |
 | throughput | 75 G elements/s | 75.206 (bench, `FIGURE peak_gelem_per_s`, SO sign-off of the slice) | | | |
 | pull latency and rate | 16 cycles; one pull a cycle on a port that only pulls | 15 cycles, 1 pull a cycle on a port that pulls every cycle (bench, `test=pull_stream` and `test=pulls`, SO sign-off) | | | |
