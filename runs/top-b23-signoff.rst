@@ -276,6 +276,23 @@ none of the figures of the checks left out (bench, frozen). A first start of the
 jobs, was stopped by hand at 03:25 when free memory fell to 7 GB during the A0 run's
 DRC.
 
+In the session of the A0 top's whole run, once it had ended, sign-off's B0 checks that
+had errored or not run on this build were run alone, at 12 jobs, with nothing beside
+them (``signoff run signoff/kanawha_agg_b0.toml --only power,ir,frozen,routing -j 12
+--out build/signoff/kanawha_agg_b0.only2``, from 12:38 UTC)::
+
+    PASS  frozen       6 of 6 items passed, 758 s
+    PASS  power        4 of 4 items passed, 2871 s
+    PASS  routing      6 of 6 items passed, 3377 s
+    PASS  ir           2 of 2 items passed, 4242 s
+    figures: wire_length_um=2.9368e+06 power_mw=734.22
+    SIGNOFF PARTIAL kanawha_agg_b0 (not signed off): 4 passed; not run: lock, design, ...
+
+Frozen: 0 changes to outline, ports, pins, pin order, clock tree and logic. Power
+734.2 mW (pins 100% annotated). Routing: 0 of 210,419 signal nets open, 0 shorts, 0
+rule violations. Static IR drop 1.704% on VSS (11.9 mV at u_slice3) and 1.232% on VDD,
+against 2.4%. This is no sign-off: the B0 top's whole run has still not been made.
+
 Memory
 ------
 

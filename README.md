@@ -45,13 +45,13 @@ build, not from one run of `make signoff`:
   net check on that run's extraction passed (0 of 62,639 pins over 50 ps, worst
   44.0 ps). An earlier whole run on the same build was stopped by the kernel's
   out-of-memory killer, when the slice's own run had been started beside it.
-- B0 top (`kanawha_agg_b0`, B0-B23): no whole sign-off run; a whole run of the top takes
-  over three and a half hours, nearly two of them in the timing audit of the port
-  budgets. Its checks run alone (`--only`, `-j 2`): parasitics, corners, electrical and
-  slack passed (setup +4.6 ps at SS, hold +2.4 ps at FF with 10 ps); power and ir could
-  not run without the B0 slice's own whole run in the same build folder, which was made
-  only after them, and goals lacked the figures of the checks left out. Frozen and
-  placement passed in the earlier build's checks run alone.
+- B0 top (`kanawha_agg_b0`, B0-B23): not signed off, no whole sign-off run; a whole run
+  of the top takes about four hours, nearly two of them in the timing audit of the port
+  budgets. Its checks run alone on the rebuild (`--only`): parasitics, corners,
+  electrical and slack passed (setup +4.6 ps at SS, hold +2.4 ps at FF with 10 ps), and,
+  after the A0 top's whole run, frozen (0 changes), power (734.2 mW), routing (0
+  violations) and ir (1.70% on VSS) passed; goals, levels and the rest have not run on
+  it. Placement passed in the earlier build's checks run alone.
 
 Release 1.1 is commit 47cfd58, the last release: from a clean checkout of it, one run of
 `make signoff` gave SIGNOFF PASS on all four configurations, the clock net check passed on
@@ -95,7 +95,8 @@ Open:
   and the machine to itself, as the A0 top's did; a top's whole run takes about four
   hours, so the two tops' runs do not fit in one working session. Its route check, flat
   timing, clock net check and the project's B0 checks pass, and of sign-off's checks run
-  alone frozen, placement, parasitics, corners, electrical and slack passed (above).
+  alone frozen, placement, parasitics, corners, electrical, slack, power, routing and ir
+  passed (above).
 - `make own-checks` on the A0 top lists one miss (`signoff/pending`,
   flat_timing_kanawha_agg): the B0 hold that it derives from the A0 hierarchy of B23
   reads -3.2 ps at g_ingress[2].u_queue.input_valid, from req2_data[308]. The B0 ECO pads
@@ -134,7 +135,7 @@ B23 B22's routed base with the post-route ECO of commit 84e4f54
 from commit 2fbb37d). Every level was rebuilt from commit 33b9cd8 with the same results
 (`runs/top-b23-signoff.rst`). Sign-off figures (SO) of the A0 top are from its whole run
 on that rebuild, which gave SIGNOFF PASS. Sign-off figures of the B0 top come from its checks run alone on the
-rebuild (SO, `--only`). The slices' are from the runs on the working build of commit
+rebuild (SO, `--only`), which are no sign-off. The slices' are from the runs on the working build of commit
 8a42024, whose RTL, bench, constraints and slice layouts are those of 84e4f54. Flat
 timing, clock net and other check figures are from the project's make targets on the
 rebuild. The slices' figures equal those of release 1.1, whose layouts they share
@@ -154,7 +155,7 @@ rebuild. The slices' figures equal those of release 1.1, whose layouts they shar
 | slice utilization | 62% | 62.32% of a 28,535 um2 die (S4, floorplan check) | | 62.33% (B0-S4) | |
 | channels | at most 12 um, plain | | 11.52 um, blocked to cells and signals | | |
 | top aspect ratio | about 1.2:1 | | 524.088 x 442.16 um, 1.185:1 | | |
-| static IR drop | 0.6% slice, 2.4% top | 0.329% worst rail (S4, SO sign-off) | 1.70% worst rail, VSS, with each rail's bumps 30 um apart as the integration notes give (B23, SO sign-off; VDD 1.23%) | 0.329% worst rail (B0-S4, SO sign-off) | not judged: sign-off's ir check takes the B0 slice's power from that slice's own run in the same build folder, which the rebuild had only at its end (B0-B23) |
+| static IR drop | 0.6% slice, 2.4% top | 0.329% worst rail (S4, SO sign-off) | 1.70% worst rail, VSS, with each rail's bumps 30 um apart as the integration notes give (B23, SO sign-off; VDD 1.23%) | 0.329% worst rail (B0-S4, SO sign-off) | 1.70% worst rail, VSS (B0-B23, SO, sign-off's ir check run alone; VDD 1.23%) |
 | ECO cells added / moved | at most 3% / 2% of the routed A0 cells | | | 29 / 0 of 48,537 (B0-S4) | 929 / 30 of 203,968 (B0-B23) |
 | throughput | 75 G elements/s | 75.206 (bench, `FIGURE peak_gelem_per_s`, SO sign-off of the slice) | | | |
 | pull latency and rate | 16 cycles; one pull a cycle on a port that only pulls | 15 cycles, 1 pull a cycle on a port that pulls every cycle (bench, `test=pull_stream` and `test=pulls`, SO sign-off) | | | |
