@@ -395,8 +395,8 @@ slice abstract, are estimates too.
      - 33b9cd8
    * - :doc:`top-b23-signoff` (B0 on B23 rebuilt)
      - kanawha_agg, B0
-     - ECO to GDS; sign-off's checks run alone (frozen, placement, parasitics, corners, electrical, slack, power, ir, routing) passed; no whole run
-     - +4.6 (sign-off, checks run alone), +4.26 (OpenROAD's extraction)
+     - ECO to GDS, rebuilt from an empty build folder; SIGNOFF PASS (30 checks, whole run of 2 h 36 min)
+     - +4.6 (sign-off), +4.26 (OpenROAD's extraction)
      - 0
      - +2.4 (sign-off, 10 ps uncertainty), +2.23 (OpenROAD's extraction)
      - not applicable

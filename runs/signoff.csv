@@ -56,22 +56,22 @@ kanawha_agg,setup_slack_ns,0.003906
 kanawha_agg,synth_cells,103227
 kanawha_agg,timed_endpoints,283073
 kanawha_agg,wire_length_um,2.94141e+06
-kanawha_agg_b0,bench_cycles,4354
+kanawha_agg_b0,bench_cycles,4319
 kanawha_agg_b0,bench_peak_gelem_per_s,75.206
 kanawha_agg_b0,bench_pull_latency_cycles,15
-kanawha_agg_b0,bench_pull_rate_per_cycle,0.9375
+kanawha_agg_b0,bench_pull_rate_per_cycle,1
 kanawha_agg_b0,bench_steady_end_ns,2335.1
 kanawha_agg_b0,bench_steady_start_ns,462.9
-kanawha_agg_b0,cell_area_um2,34562.7
+kanawha_agg_b0,cell_area_um2,35988.9
 kanawha_agg_b0,core_area_um2,229552
 kanawha_agg_b0,die_area_um2,231731
-kanawha_agg_b0,excepted_endpoints,104734
+kanawha_agg_b0,excepted_endpoints,110006
 kanawha_agg_b0,exceptions,11
-kanawha_agg_b0,hold_slack_ns,0.006511
+kanawha_agg_b0,hold_slack_ns,0.002375
 kanawha_agg_b0,max_delays_ns,10.851
 kanawha_agg_b0,period_ns,0.851
-kanawha_agg_b0,power_mw,731.63
-kanawha_agg_b0,setup_slack_ns,0.00882
-kanawha_agg_b0,synth_cells,101104
-kanawha_agg_b0,timed_endpoints,269901
-kanawha_agg_b0,wire_length_um,2.85972e+06
+kanawha_agg_b0,power_mw,734.221
+kanawha_agg_b0,setup_slack_ns,0.004633
+kanawha_agg_b0,synth_cells,103227
+kanawha_agg_b0,timed_endpoints,283073
+kanawha_agg_b0,wire_length_um,2.93679e+06

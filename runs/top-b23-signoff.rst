@@ -9,7 +9,7 @@ checks and the clock insertion table in its first hour and sign-off's B0 checks 
 alone later. It did not end: the kernel stopped it for want of memory 3 h 33 min in,
 when the slice's own sign-off run had been started beside its last checks (below).
 A second whole run on the same build, with the machine to itself, gave SIGNOFF PASS
-(below).
+(below), and so did the B0 top's whole run, the next on that build.
 Thread counts are those of CI: 4 for the slice's flow and the ECOs, 8 for the top's
 flow.
 
@@ -84,6 +84,22 @@ Times are UTC on 2026-12-27.
      - not ended
      - routing passed (6 of 6 items, 4,092 s); ir and levels had not ended when this
        record was written
+   * - ``signoff run signoff/kanawha_agg.toml -j 10 --record`` (whole run, below)
+     - 08:27
+     - 246
+     - SIGNOFF PASS kanawha_agg: 29 passed
+   * - ``signoff run signoff/kanawha_agg_b0.toml -j 12 --only power,ir,frozen,routing``
+     - 12:38
+     - 71
+     - all four passed (SIGNOFF PARTIAL)
+   * - ``signoff run signoff/kanawha_agg_b0.toml -j 10 --record`` (whole run, below)
+     - 15:30
+     - 156
+     - SIGNOFF PASS kanawha_agg_b0: 30 passed
+   * - ``make clock-nets-kanawha_agg_b0`` on the B0 run's extraction
+     - 16:23
+     - 1
+     - exit 0: 62,639 pins, 0 over 50 ps, worst 44.00 ps
 
 The layouts
 -----------
@@ -293,6 +309,91 @@ Frozen: 0 changes to outline, ports, pins, pin order, clock tree and logic. Powe
 rule violations. Static IR drop 1.704% on VSS (11.9 mV at u_slice3) and 1.232% on VDD,
 against 2.4%. This is no sign-off: the B0 top's whole run has still not been made.
 
+Whole run of the B0 top to its verdict
+--------------------------------------
+
+In the session after the A0 top's whole run, on the same build (both slices' own whole
+runs in the build folder) and with nothing else running beside it but the clock net check
+below, the B0 top's whole run was started from a checkout of commit 05bac20 (whose
+sources, constraints, layout scripts and B0 configuration are those of commit 33b9cd8;
+it changes documents and the pending list's wording): ``signoff run
+signoff/kanawha_agg_b0.toml -j 10 --record``, from 15:30 UTC on 2026-12-27. It gave
+SIGNOFF PASS in 2 h 36 min 20 s::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  size         2 of 2 items passed, 41 s
+    PASS  design       14 of 14 items passed, 73 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    6 of 6 items passed, 170 s
+    PASS  placement    4 of 4 items passed, 283 s
+    PASS  bench        16 of 16 items passed, 382 s
+    PASS  coverage     3 of 3 items passed, 386 s
+    PASS  equiv        6 of 6 items passed, 554 s
+    PASS  grid         7 of 7 items passed, 557 s
+    PASS  rtl          6 of 6 items passed, 800 s
+    PASS  frozen       6 of 6 items passed, 885 s
+    PASS  crossings    6 of 6 items passed, 1309 s
+    PASS  gatesim      24 of 24 items passed, 2062 s
+    PASS  mutants      2 of 2 items passed, 2241 s
+    PASS  power        4 of 4 items passed, 2398 s
+    PASS  electrical   13 of 13 items passed, 2960 s
+    PASS  parasitics   3 of 3 items passed, 2963 s
+    PASS  corners      11 of 11 items passed, 2972 s
+    PASS  slack        36 of 36 items passed, 2974 s
+    PASS  ir           2 of 2 items passed, 3225 s
+    PASS  drc          3 of 3 items passed, 4517 s
+    PASS  macros       11 of 11 items passed, 7286 s
+    PASS  exceptions   3 of 3 items passed, 7543 s
+    PASS  clocks       16 of 16 items passed, 7546 s
+    PASS  sdc          23 of 23 items passed, 7555 s
+    PASS  constrained  19 of 19 items passed, 8066 s
+    PASS  lvs          7 of 7 items passed, 8342 s
+    PASS  routing      6 of 6 items passed, 9371 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS kanawha_agg_b0: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Figures of this run (``build/signoff/kanawha_agg_b0/report.json``):
+
+- Slack, worst of both modes: setup +4.6 ps at SS (req2_data[293] to
+  g_ingress[2].u_queue.input_valid), +128.7 ps at TT, +194.1 ps at FF; hold with 10 ps
+  of uncertainty +2.4 ps at FF and +12.6 ps at TT (req1_data[302] to
+  g_ingress[1].u_queue.input_valid) and +30.2 ps at SS (a scan path of the response
+  crossbar), equal to the B0 checks run alone on this build.
+- Frozen: 0 changes to outline, ports, pins, pin order, clock tree and logic; 929 cells
+  added, 0 removed, 608 resized, 30 moved, 6,774 nets rerouted. Goals: 929 added (at most
+  6,119) and 30 moved (at most 4,079), from B23's 203,968 placed cells.
+- Static IR drop 1.704% on VSS (11.9 mV at u_slice3) and 1.232% on VDD (8.62 mV at
+  u_slice0), against 2.4%.
+- Power 734.2 mW over the workload at TT, 100% of 744,287 pins annotated.
+- Routing: 0 of 210,419 signal nets open, 0 shorts, 0 rule violations, 2.94 m of wire.
+- DRC: the deck ran 258 rules on 477 of the die's 2,385 windows; the 567,309 markers
+  found lie in 14 rules that stock blocks break too, which sign-off does not judge.
+- Levels: build/signoff/agg_slice_b0/report.json says PASS (219,063 cells over all
+  levels).
+- Bench: 75.206 G elements/s at peak, pull latency 15 cycles, pull rate 1 a cycle.
+
+``--record`` wrote the run's 19 figures to ``runs/signoff.csv`` in place of release
+1.1's B0 top rows. The timing audit of the port budgets (the SS sessions of both modes,
+one thread each) ran from about 16:20 to 17:35 UTC, and exceptions, clocks, sdc and
+constrained waited for it; routing ended last. The least free memory in the
+per-minute log was 7 GB, in the run's first half hour, during the compiles of the bench
+and gate-level runs. The run's main process held 18 to 20 GB at most minutes and
+rose to 35 GB at 17:47, after the audit, for a few minutes; GNU time gave it a peak
+resident set of 38.4 GB.
+
+``make clock-nets-kanawha_agg_b0`` on this run's extraction, started once parasitics had
+passed: 0 of 62,639 pins over 50 ps, worst 44.00 ps (clkbuf_0__058476_/A), in 14 s and
+1.7 GB.
+
+The tool row b0_margins_in_signoff was tried a ninth time in this session: ``signoff
+validate`` on a copy of the B0 slice's configuration with a ``[timing]`` max_slew_ns of
+0.075 still stops with "timing.max_slew_ns is already set, to another value, by an
+included file", so the row stays.
+
 Memory
 ------
 
@@ -305,3 +406,5 @@ seen at the time. When the slice's sign-off run (10 jobs: compiles of 5 to 7 GB)
 started beside the A0 run's routing tile and ir session, free memory fell to 1 GB twice
 in four minutes and the kernel stopped the A0 run's main process, the largest. The
 top's whole run needs the machine to itself from its DRC onwards.
+The B0 top's whole run, alone on the machine, peaked at 38.4 GB in its main process
+(above), so a top's whole run leaves no room for another heavy job at any stage.

@@ -45,13 +45,13 @@ build, not from one run of `make signoff`:
   net check on that run's extraction passed (0 of 62,639 pins over 50 ps, worst
   44.0 ps). An earlier whole run on the same build was stopped by the kernel's
   out-of-memory killer, when the slice's own run had been started beside it.
-- B0 top (`kanawha_agg_b0`, B0-B23): not signed off, no whole sign-off run; a whole run
-  of the top takes about four hours, nearly two of them in the timing audit of the port
-  budgets. Its checks run alone on the rebuild (`--only`): parasitics, corners,
-  electrical and slack passed (setup +4.6 ps at SS, hold +2.4 ps at FF with 10 ps), and,
-  after the A0 top's whole run, frozen (0 changes), power (734.2 mW), routing (0
-  violations) and ir (1.70% on VSS) passed; goals, levels and the rest have not run on
-  it. Placement passed in the earlier build's checks run alone.
+- B0 top (`kanawha_agg_b0`, B0-B23): SIGNOFF PASS, 30 checks passed, in one whole run
+  (`signoff run signoff/kanawha_agg_b0.toml -j 10 --record`, 2 h 36 min, from a checkout
+  of commit 05bac20 on that build, after both slices' own runs): setup +4.6 ps at SS
+  (req2_data[293] to g_ingress[2].u_queue.input_valid), hold +2.4 ps at FF with 10 ps
+  (req1_data[302] to g_ingress[1].u_queue.input_valid), static IR drop 1.70% (VSS),
+  734.2 mW, 0 routing violations, ECO goals 929 cells added and 30 moved. The clock net
+  check on that run's extraction passed (0 of 62,639 pins over 50 ps, worst 44.0 ps).
 
 Release 1.1 is commit 47cfd58, the last release: from a clean checkout of it, one run of
 `make signoff` gave SIGNOFF PASS on all four configurations, the clock net check passed on
@@ -90,13 +90,10 @@ still builds from its commit. Against release 1.1 the commits since change:
 
 Open:
 
-- The B0 top (B0-B23) is not signed off: it has no whole sign-off run. That run needs the
-  B0 slice's own run in the same build folder (its power, ir and levels checks read it)
-  and the machine to itself, as the A0 top's did; a top's whole run takes about four
-  hours, so the two tops' runs do not fit in one working session. Its route check, flat
-  timing, clock net check and the project's B0 checks pass, and of sign-off's checks run
-  alone frozen, placement, parasitics, corners, electrical, slack, power, routing and ir
-  passed (above).
+- The two tops were signed off in whole runs of their own, in two sessions on the same
+  build, not in one run of `make signoff`: a top's whole run needs its slice's own run in
+  the same build folder (its power, ir and levels checks read it) and the machine to
+  itself, since its largest process peaked at 34.8 GB (A0) and 38.4 GB (B0).
 - `make own-checks` on the A0 top lists one miss (`signoff/pending`,
   flat_timing_kanawha_agg): the B0 hold that it derives from the A0 hierarchy of B23
   reads -3.2 ps at g_ingress[2].u_queue.input_valid, from req2_data[308]. The B0 ECO pads
@@ -114,7 +111,7 @@ Open:
 - The figures above are from a rebuild of every level from commit 33b9cd8 in an empty
   build folder, step by step, not from one run of `make signoff`.
 - `signoff/pending` holds the tool row of release 1.0: sign-off's B0 configurations
-  cannot hold the SDC to B0's margins. Tried an eighth time with this sign-off version
+  cannot hold the SDC to B0's margins. Tried a ninth time with this sign-off version
   (1.6d); `make flat-timing-b0` and the B0 ECOs' own count of data pins over 75 ps stand
   in.
 - The collision-round check of `test=collide` holds for the bench's fixed seed. At
@@ -133,9 +130,8 @@ the commits before it), B22 the top run of `runs/top-a0-credits.rst` (commit c6d
 B23 B22's routed base with the post-route ECO of commit 84e4f54
 (`runs/top-a0-port-budgets.rst`); B0-S4 and B0-B23 are the B0 ECOs of S4 and B23 (B0-B23
 from commit 2fbb37d). Every level was rebuilt from commit 33b9cd8 with the same results
-(`runs/top-b23-signoff.rst`). Sign-off figures (SO) of the A0 top are from its whole run
-on that rebuild, which gave SIGNOFF PASS. Sign-off figures of the B0 top come from its checks run alone on the
-rebuild (SO, `--only`), which are no sign-off. The slices' are from the runs on the working build of commit
+(`runs/top-b23-signoff.rst`). Sign-off figures (SO) of the A0 and B0 tops are from
+their whole runs on that rebuild, each of which gave SIGNOFF PASS. The slices' are from the runs on the working build of commit
 8a42024, whose RTL, bench, constraints and slice layouts are those of 84e4f54. Flat
 timing, clock net and other check figures are from the project's make targets on the
 rebuild. The slices' figures equal those of release 1.1, whose layouts they share
@@ -143,10 +139,10 @@ rebuild. The slices' figures equal those of release 1.1, whose layouts they shar
 
 | Target | Specification | A0 slice | A0 top | B0 slice | B0 top |
 |---|---|---|---|---|---|
-| core clock, setup at SS | 851 ps | +8.5 ps (S4, SO sign-off) | +3.9 ps (B23, SO sign-off, resp0_ready to g_response[0].u_buffer.response_data[325]) | +9.0 ps (B0-S4, SO sign-off) | +4.6 ps (B0-B23, SO, checks run alone; the ECO's final report on OpenROAD's extraction +4.26 ps) |
-| hold at FF | 5 ps uncertainty (A0), 10 ps (B0) | +12.2 ps (S4, SO sign-off) | +1.6 ps (B23, SO sign-off, g_ingress[2].u_queue.input_valid from req2_data[308]) | +7.2 ps with 10 ps (B0-S4, SO sign-off) | +2.4 ps with 10 ps (B0-B23, SO, checks run alone; the ECO's final report +2.23 ps) |
-| data transition | 100 ps (A0), 75 ps (B0) | sign-off's electrical check passed (S4, SO) | sign-off's electrical check passed, port buffers included (B23, SO) | 0 pins over 75 ps (B0-S4, SO sign-off) | 0 pins over 75 ps (B0-B23, OpenROAD's extraction of the final layout, timed at SS) |
-| clock net transition, every pin at SS | 50 ps | 0 of 7,307 pins over, worst 45.0 ps (S4, SO, `make clock-nets-agg_slice` on sign-off's extraction) | 0 of 62,639 pins over, worst 44.0 ps (B23, `make clock-nets-kanawha_agg` on sign-off's extraction) | 0 of 7,307 pins over, worst 45.0 ps (B0-S4, SO, sign-off's extraction) | 0 of 62,639 pins over, worst 44.0 ps (B0-B23, `make clock-nets-kanawha_agg_b0` on OpenROAD's extraction of the final layout) |
+| core clock, setup at SS | 851 ps | +8.5 ps (S4, SO sign-off) | +3.9 ps (B23, SO sign-off, resp0_ready to g_response[0].u_buffer.response_data[325]) | +9.0 ps (B0-S4, SO sign-off) | +4.6 ps (B0-B23, SO sign-off, req2_data[293] to g_ingress[2].u_queue.input_valid; the ECO's final report on OpenROAD's extraction +4.26 ps) |
+| hold at FF | 5 ps uncertainty (A0), 10 ps (B0) | +12.2 ps (S4, SO sign-off) | +1.6 ps (B23, SO sign-off, g_ingress[2].u_queue.input_valid from req2_data[308]) | +7.2 ps with 10 ps (B0-S4, SO sign-off) | +2.4 ps with 10 ps (B0-B23, SO sign-off, g_ingress[1].u_queue.input_valid from req1_data[302]; the ECO's final report +2.23 ps) |
+| data transition | 100 ps (A0), 75 ps (B0) | sign-off's electrical check passed (S4, SO) | sign-off's electrical check passed, port buffers included (B23, SO) | 0 pins over 75 ps (B0-S4, SO sign-off) | 0 pins over 75 ps (B0-B23, OpenROAD's extraction of the final layout, timed at SS); sign-off's electrical check passed (B0-B23, SO sign-off) |
+| clock net transition, every pin at SS | 50 ps | 0 of 7,307 pins over, worst 45.0 ps (S4, SO, `make clock-nets-agg_slice` on sign-off's extraction) | 0 of 62,639 pins over, worst 44.0 ps (B23, `make clock-nets-kanawha_agg` on sign-off's extraction) | 0 of 7,307 pins over, worst 45.0 ps (B0-S4, SO, sign-off's extraction) | 0 of 62,639 pins over, worst 44.0 ps (B0-B23, `make clock-nets-kanawha_agg_b0` on sign-off's extraction) |
 | slice budget, budget less worst top part | at least 0 in every group | | at least 134.4 ps (B23, `make slice-budget`) | | at least 134.3 ps (B0-B23) |
 | core-domain skew | 120 ps across the hierarchy | | 79.6 ps at SS, 45.6 ps at FF (B23, flat timing) | | 79.6 ps at SS, 45.6 ps at FF (B0-B23, flat timing) |
 | flat timing across the hierarchy | setup and hold at least 0 | | setup +3.9 ps at SS, hold +1.8 ps at FF with 5 ps; B0's hold derived from it -3.2 ps, listed (B23, `make flat-timing` on OpenROAD's extraction of the top) | | setup +4.5 ps at SS, hold +2.0 ps at FF with 10 ps (B0-B23, `make flat-timing-b0`, OpenROAD's extraction of the top) |
@@ -155,8 +151,8 @@ rebuild. The slices' figures equal those of release 1.1, whose layouts they shar
 | slice utilization | 62% | 62.32% of a 28,535 um2 die (S4, floorplan check) | | 62.33% (B0-S4) | |
 | channels | at most 12 um, plain | | 11.52 um, blocked to cells and signals | | |
 | top aspect ratio | about 1.2:1 | | 524.088 x 442.16 um, 1.185:1 | | |
-| static IR drop | 0.6% slice, 2.4% top | 0.329% worst rail (S4, SO sign-off) | 1.70% worst rail, VSS, with each rail's bumps 30 um apart as the integration notes give (B23, SO sign-off; VDD 1.23%) | 0.329% worst rail (B0-S4, SO sign-off) | 1.70% worst rail, VSS (B0-B23, SO, sign-off's ir check run alone; VDD 1.23%) |
-| ECO cells added / moved | at most 3% / 2% of the routed A0 cells | | | 29 / 0 of 48,537 (B0-S4) | 929 / 30 of 203,968 (B0-B23) |
+| static IR drop | 0.6% slice, 2.4% top | 0.329% worst rail (S4, SO sign-off) | 1.70% worst rail, VSS, with each rail's bumps 30 um apart as the integration notes give (B23, SO sign-off; VDD 1.23%) | 0.329% worst rail (B0-S4, SO sign-off) | 1.70% worst rail, VSS (B0-B23, SO sign-off; VDD 1.23%) |
+| ECO cells added / moved | at most 3% / 2% of the routed A0 cells | | | 29 / 0 of 48,537 (B0-S4) | 929 / 30 of 203,968 (B0-B23, SO sign-off's goals check: at most 6,119 / 4,079) |
 | throughput | 75 G elements/s | 75.206 (bench, `FIGURE peak_gelem_per_s`, SO sign-off of the slice) | | | |
 | pull latency and rate | 16 cycles; one pull a cycle on a port that only pulls | 15 cycles, 1 pull a cycle on a port that pulls every cycle (bench, `test=pull_stream` and `test=pulls`, SO sign-off) | | | |
 | cells at synthesis, as sign-off's size check counts them (no macros) | about 30,000 a slice, top under 105,000 | 29,337 (S4) | 103,227 (B22, whose netlist B23 keeps) | | |
